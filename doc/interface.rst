@@ -1,0 +1,294 @@
+CDE engine interface
+====================
+
+The engine has three interfaces. The distributor sends sample blocks on the west
+edge, the collector takes equalized samples on the east edge, and firmware sets
+the engine up over AXI4-Lite on the south edge. This document gives everything
+that can be seen at the ports and in the registers, in enough detail to verify
+the engine from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - 850 MHz data path clock
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - 425 MHz register clock, core_clk divided by 2, rising with core_clk
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - cfg_rst_n
+     - in
+     - 1
+     - async
+     - register domain reset, active low
+   * - in_valid
+     - in
+     - 1
+     - core_clk
+     - in_sample carries a sample
+   * - in_start
+     - in
+     - 1
+     - core_clk
+     - first sample of a block
+   * - in_sample
+     - in
+     - 20
+     - core_clk
+     - {Q[9:0], I[9:0]}, two's complement
+   * - in_accept
+     - out
+     - 1
+     - core_clk
+     - one-cycle pulse: the block that started two cycles earlier is accepted
+   * - out_valid
+     - out
+     - 1
+     - core_clk
+     - out_sample carries a kept sample
+   * - out_start
+     - out
+     - 1
+     - core_clk
+     - first kept sample of a block
+   * - out_sample
+     - out
+     - 20
+     - core_clk
+     - {Q[9:0], I[9:0]}, zero while out_valid is low
+   * - s_axi_aw*
+     - in/out
+     -
+     - cfg_clk
+     - awvalid, awready, awaddr[15:0]
+   * - s_axi_w*
+     - in/out
+     -
+     - cfg_clk
+     - wvalid, wready, wdata[31:0], wstrb[3:0]
+   * - s_axi_b*
+     - in/out
+     -
+     - cfg_clk
+     - bvalid, bready, bresp[1:0]
+   * - s_axi_ar*
+     - in/out
+     -
+     - cfg_clk
+     - arvalid, arready, araddr[15:0]
+   * - s_axi_r*
+     - in/out
+     -
+     - cfg_clk
+     - rvalid, rready, rdata[31:0] (zero while rvalid is low), rresp[1:0]
+   * - scan_en
+     - in
+     - 1
+     - shift clock
+     - shift enable, opens every clock gate
+   * - scan_mode
+     - in
+     - 1
+     - shift clock
+     - test mode, bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - 8
+     - shift clock
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - shift clock
+     - chain outputs (tied low until the chains are stitched in layout)
+
+The sample ports in_* and out_* go straight to or from port flops, with no logic
+between the pin and the flop. Every output of the engine comes from a flop.
+scan_en and scan_mode are 0 in functional operation.
+
+Block protocol
+--------------
+
+A block is 4,096 consecutive samples with in_start high on the first. The engine
+runs on a frame of 4,096 core_clk cycles. It accepts a block-start when ENABLE is
+set and either no block is in flight, in which case the start sets the frame
+phase, or the start falls on a frame boundary, which is exactly 4,096 cycles
+after the start of an accepted block or of a bubble frame. in_accept pulses for
+one cycle two cycles after in_start is at the pin.
+
+A block that is not accepted is refused: it is ignored, the refused counter
+counts it and the sticky REFUSED bit is set. This covers a start while ENABLE is
+clear, a start off the frame phase while blocks are in flight, and a start inside
+an accepted block other than on its frame boundary. A start that is refused
+doesn't disturb the block that is already arriving.
+
+Inside an accepted block a sample with in_valid low is taken as zero and sets the
+sticky GAP bit. in_valid outside an accepted block is ignored. in_valid and
+in_sample are not checked on cycles that carry no block.
+
+A frame with no block (a bubble) passes down the pipeline and produces no output.
+Blocks in flight are finished, whatever happens to ENABLE.
+
+Output. For a block with overlap O, the engine sends samples n = O to 4,095 of
+the block's equalized output on 4,096 - O consecutive cycles, with out_valid high
+on each and out_start high on the first (n = O). out_start of a block comes
+exactly L + O cycles after its in_start was at the pin, where L is the same for
+every block and every overlap (the latency). Back-to-back blocks leave 4,096
+cycles apart.
+
+Enable and drain. Clearing ENABLE stops new blocks, lets those in flight finish
+and sets IDLE once the pipeline is empty. The configuration copies used by the
+data path are loaded only while IDLE is 1.
+
+.. list-table:: Block protocol figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - in_start to in_accept
+     - 2 cycles
+   * - cycles per block
+     - 4,096
+   * - latency L (in_start to out_start, less the overlap)
+     - the same for every block, under 17,500 cycles; the measured value is in
+       the README
+   * - overlap O
+     - 256 to 2,048
+
+Registers
+---------
+
+All registers are 32 bits wide on the AXI4-Lite slave. Bits not listed read as 0
+and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x0CDE0100
+     - engine identifier and version
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE
+   * - 0x0008
+     - STATUS
+     - RO, W1C
+     - 0x1 after both resets
+     - [0] IDLE (RO), [1] CORE_RESET (RO), [8] SAT, [9] GAP, [10] REFUSED
+   * - 0x000C
+     - OVERLAP
+     - RW while idle
+     - 1024
+     - [11:0] overlap O, 256 to 2,048
+   * - 0x0010
+     - SCALE
+     - RW while idle
+     - model default
+     - [23:0] stage scaling, see the specification
+   * - 0x0014
+     - SHIFT
+     - RW while idle
+     - model default
+     - [4:0] response shift sh
+   * - 0x0018
+     - ACCEPTED
+     - RO
+     - 0
+     - blocks accepted since the core reset, modulo 2^32
+   * - 0x001C
+     - REFUSED_COUNT
+     - RO
+     - 0
+     - blocks refused since the core reset, modulo 2^32
+   * - 0x4000 to 0x7FFC
+     - RESPONSE
+     - RW while idle
+     - undefined
+     - H(k) at 0x4000 + 4k, {Q[15:0], I[15:0]}
+
+SAT, GAP and REFUSED are sticky. A write of 1 to a sticky bit clears it. An event
+in the same core cycle as the clear sets the bit again. The sticky bits and the
+counters are cleared by the core reset only.
+
+Access rules
+~~~~~~~~~~~~
+
+Every access gets OKAY except these, which get SLVERR and change nothing:
+
+* an address that is not in the table, or not word aligned;
+* a write to ID, ACCEPTED or REFUSED_COUNT;
+* a write with wstrb other than 4'hF to RESPONSE;
+* a write to OVERLAP, SCALE or SHIFT while IDLE is 0;
+* a write to OVERLAP with a value outside 256 to 2,048;
+* a read or write of RESPONSE while IDLE is 0 or while the core domain is in
+  reset;
+* a write to STATUS while the core domain is in reset.
+
+Writes to CTRL, OVERLAP, SCALE and SHIFT honour wstrb byte by byte.
+
+Concurrent requests
+~~~~~~~~~~~~~~~~~~~
+
+The slave serves one transaction at a time. When a write (address and data) and
+a read are both waiting, the write is served first, and the read returns the value
+after the write. A read of RESPONSE and a block-start can't meet on a bank,
+because RESPONSE accesses are refused while the engine is not idle. Whether a
+RESPONSE access or a block acceptance comes first is decided in the core domain:
+the access is executed there and refused if the engine is no longer idle, so a
+response word never changes under a block.
+
+A write of OVERLAP, SCALE or SHIFT that gets OKAY while a block is being accepted
+in the same few cycles may take effect for that block or only after the next
+idle period. Firmware clears ENABLE and waits for IDLE before it changes the
+configuration.
+
+An event that sets a sticky bit in the same core cycle as a write-1-to-clear of
+that bit leaves it set.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are asserted asynchronously and released synchronously
+inside the engine, two cycles of their own clock after the pin rises.
+
+A core reset alone drops every block in flight, holds in_accept, out_valid and
+out_start low, and clears the sticky bits, the counters and the data path's
+configuration copies. STATUS.CORE_RESET reads 1 and RESPONSE accesses and STATUS
+writes get SLVERR until it ends. An AXI access that is waiting for the core domain
+when the core reset asserts ends with SLVERR. The response memory keeps its
+contents. The first block-start in the first cycle after the reset ends is
+accepted if ENABLE is set.
+
+A cfg reset alone returns CTRL, OVERLAP, SCALE and SHIFT to their reset values,
+which clears ENABLE, so blocks in flight finish with the configuration they
+started with and no new block is accepted. The AXI slave accepts no transfer
+while cfg_rst_n or its synchronized copy is low, and drops any response it had
+not yet given. The handshake with the core domain is cleared at both ends. The
+first AXI access in the first cfg_clk cycle after the reset ends is served
+normally.

@@ -1,0 +1,362 @@
+CDE engine specification
+========================
+
+The chromatic-dispersion equalizer (CDE) engine removes chromatic dispersion
+from one polarization of a coherent receiver. It takes one 10-bit I/Q sample
+per cycle of an 850 MHz clock, in blocks of 4,096 samples that overlap by 256
+to 2,048 samples. Each block is transformed, every frequency bin is multiplied
+by a stored dispersion response, and the block is transformed back. The output
+corner turn drops the overlap, so 4,096 minus the overlap samples leave per
+block. The receiver DSP carries 256 copies, so the engine is hardened once, as
+one flat block, on ASAP7 with RVT and LVT cells only.
+
+The ports, registers and block protocol are given in :doc:`interface`. This
+document covers the data path, its arithmetic, the memories, clocks and resets,
+the floorplan and the budgets.
+
+Data path
+---------
+
+We split each 4,096-point transform four-step as 64 x 64, following the four-step
+method in *Ultra-long Fourier transform on FPGA* (section on the four-step
+algorithm). An input sample n = 64a + b sits at row a, column b of a block. The
+forward FFTs are decimation in frequency (natural order in, bit-reversed out) and
+the inverse FFTs are decimation in time (bit-reversed in, natural out). Only the
+corner turns reorder data. Nothing else needs a reorder buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Instance
+     - Function
+     - Stream order in
+   * - 1
+     - u_ct0
+     - input corner turn, row order in, column order out
+     - 64a + b
+   * - 2
+     - u_fft_col
+     - 64-point DIF FFT over a, for each column b
+     - 64b + a
+   * - 3
+     - u_twiddle
+     - multiply by W4096^(b p)
+     - 64b + j
+   * - 4
+     - u_ct1
+     - transpose
+     - 64b + j
+   * - 5
+     - u_fft_row
+     - 64-point DIF FFT over b, for each row p
+     - 64j + b
+   * - 6
+     - u_response
+     - multiply bin k by H(k)
+     - 64j + m
+   * - 7
+     - u_ifft_row
+     - 64-point DIT inverse FFT over q
+     - 64j + m
+   * - 8
+     - u_twiddle_conj
+     - multiply by W4096^(-b p)
+     - 64j + b
+   * - 9
+     - u_ct2
+     - transpose
+     - 64j + b
+   * - 10
+     - u_ifft_col
+     - 64-point DIT inverse FFT over p
+     - 64b + j
+   * - 11
+     - u_ct3
+     - output corner turn, drops the overlap
+     - 64b + a
+
+Here j is the position in a column FFT's output, which carries frequency
+p = bitrev6(j), and m is the position in a row FFT's output, which carries
+q = bitrev6(m). The bin in the stream at 64j + m is k = p + 64q =
+bitrev6(j) + 64 bitrev6(m). Both are bit permutations of a 12-bit counter.
+
+Each 64-point pipeline is a single-path delay feedback (SDF) design, with delays
+of 32 down to 1 (forward) or 1 up to 32 (inverse). The parameter ROTATORS sets the
+general rotators per pipeline: 1 gives radix-2^3 with constant W8 multipliers, and
+2 gives radix-2^2. Throughput is the same.
+
+Stream between stages
+~~~~~~~~~~~~~~~~~~~~~
+
+Every stage passes the same three signals to the next one, one sample per core
+clock cycle while the engine runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - first
+     - 1
+     - high on sample 0 of every frame, in the stage's output order
+   * - live
+     - 1
+     - the sample belongs to an accepted block (low in a bubble frame)
+   * - data
+     - 36
+     - {Q[17:0], I[17:0]}, two's complement
+
+A frame is 4,096 consecutive cycles. While any block is in flight the frame
+control starts a new frame every 4,096 cycles, with live low when no block was
+accepted for it, so every stage sees an unbroken sequence of frames and every
+corner turn keeps alternating its order. Saturation in a stage is counted only
+for live samples.
+
+Arithmetic
+----------
+
+The model in ``model/`` is bit-exact to the RTL and is the reference for every
+rule in this section. The rules follow the fixed-point butterfly, twiddle rounding
+and per-stage scaling described in *Implementation of an integer FFT on FPGA*
+(sections on scaling and on twiddle factors).
+
+Formats
+~~~~~~~
+
+* Inside the data path every component is an 18-bit two's complement integer.
+* An input component x (10 bits) enters as x * 2^7. A sample with in_valid low
+  inside an accepted block enters as 0.
+* sat18(v) clamps v to [-2^17, 2^17 - 1]; sat10(v) clamps to [-512, 511]. Every
+  clamp that changes a live value sets the sticky saturation bit.
+* half(v) = (v + 1) >> 1 and rnd(v, s) = (v + 2^(s-1)) >> s, where >> is an
+  arithmetic shift, so both round half up.
+
+Butterfly and stage scaling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A radix-2 butterfly takes u and v and gives u + v and u - v, computed per
+component on 19 bits. If the stage's SCALE bit is 1 each result becomes half(r),
+which always fits 18 bits. If it is 0 each result becomes sat18(r).
+
+Rotation factors
+~~~~~~~~~~~~~~~~
+
+Coefficients are defined once, for any exponent e of W4096 = exp(-2 pi i/4096).
+For r = 0 to 512, Cb[r] = round(2^16 cos(2 pi r/4096)) and Sb[r] =
+round(2^16 sin(2 pi r/4096)), rounding half away from zero. For e in 0 to 4095
+let q = e >> 10 and r = e mod 1024. Then (c0, s0) = (Cb[r], Sb[r]) if r <= 512,
+else (Sb[1024 - r], Cb[1024 - r]), and (C, S) is (c0, s0), (-s0, c0), (-c0, -s0)
+or (s0, -c0) for q = 0, 1, 2, 3. C and S fit 18 bits (their range is -65536 to
+65536).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Factor
+     - Result for a + jb
+   * - 1
+     - a + jb, unchanged
+   * - -j
+     - b + j sat18(-a)
+   * - +j
+     - sat18(-b) + ja
+   * - W8 = (1 - j)/sqrt 2
+     - rnd(46341 (a + b), 16) + j rnd(46341 (b - a), 16)
+   * - W8^3 = (-1 - j)/sqrt 2
+     - rnd(46341 (b - a), 16) + j rnd(46341 (-a - b), 16)
+   * - conj W8 = (1 + j)/sqrt 2
+     - rnd(46341 (a - b), 16) + j rnd(46341 (a + b), 16)
+   * - conj W8^3 = (-1 + j)/sqrt 2
+     - rnd(46341 (-a - b), 16) + j rnd(46341 (a - b), 16)
+   * - W4096^e
+     - rnd(aC + bS, 16) + j rnd(bC - aS, 16)
+   * - W4096^-e
+     - rnd(aC - bS, 16) + j rnd(bC + aS, 16)
+
+Every result except the unchanged one is then taken through sat18. W64^e is
+W4096^(64e) and W8^2 is -j. The sums inside a W8 product are 19 bits wide.
+
+Forward 64-point FFT
+~~~~~~~~~~~~~~~~~~~~
+
+The forward FFT is radix-2 decimation in frequency over an array A[0..63] loaded
+in natural order. Stage s (s = 0 to 5) has span D = 32 >> s. For every pair of
+positions (i, i + D) with bit 5-s of i clear it forms the butterfly, scaled by
+SCALE bit s of its FFT, stores u + v at i and u - v at i + D, and then multiplies
+every position p by the factor F_s(p) below (1 where no condition holds). After
+stage 5, A[j] holds frequency bitrev6(j). Writing p5 for bit 5 of p and so on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After stage
+     - ROTATORS = 1 (radix-2^3)
+     - ROTATORS = 2 (radix-2^2)
+   * - 0
+     - -j where p5 p4 = 1
+     - -j where p5 p4 = 1
+   * - 1
+     - W8^(p5 + 2 p4) where p3 = 1
+     - W64^((p mod 16)(p5 + 2 p4))
+   * - 2
+     - W64^((p mod 8)(p5 + 2 p4 + 4 p3))
+     - -j where p3 p2 = 1
+   * - 3
+     - -j where p2 p1 = 1
+     - W64^(4 (p mod 4)(p3 + 2 p2))
+   * - 4
+     - W8^(p2 + 2 p1) where p0 = 1
+     - -j where p1 p0 = 1
+   * - 5
+     - none
+     - none
+
+The SDF pipeline computes exactly these values in stream order. The general
+rotators are the W64 rows, one per pipeline for ROTATORS = 1 and two for 2.
+
+Inverse 64-point FFT
+~~~~~~~~~~~~~~~~~~~~
+
+The inverse FFT is the transposed flow graph of the forward one with conjugate
+factors, so it takes the array in bit-reversed order (position p holds bin
+bitrev6(p)) and leaves time samples in natural order, without the 1/64 factor.
+Stage t (t = 0 to 5) has span D = 1 << t. It first multiplies every position p by
+conj F_(5-t)(p), then forms the butterflies over (i, i + D) and applies SCALE bit
+t of its FFT. The stage with span 1 therefore has no factor in front of it.
+
+Four-step twiddles and response
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+u_twiddle multiplies the sample at stream position 64b + j by W4096^e with
+e = (b bitrev6(j)) mod 4096. u_twiddle_conj multiplies the sample at 64j + b by
+W4096^-e with the same e.
+
+u_response multiplies the sample X at stream position 64j + m by H(k), with
+k = bitrev6(j) + 64 bitrev6(m) and H(k) = hr + j hi from the response memory
+(16-bit components). With the response shift sh (0 to 31) the result is
+sat18(rnd(X H, sh)) per component, where X H = (xr hr - xi hi) + j(xr hi + xi hr)
+and rnd(v, 0) = v.
+
+Output
+~~~~~~
+
+Each output component is sat10(rnd(y, 7)) of the column IFFT's result y.
+
+SCALE register
+~~~~~~~~~~~~~~
+
+SCALE bits [5:0] scale the stages of u_fft_col, [11:6] u_fft_row, [17:12]
+u_ifft_row and [23:18] u_ifft_col, bit 0 of each field for stage 0. Bit value 1
+halves that stage. Its reset value and the example response come from the
+model's error analysis (see `Numerical performance`_).
+
+Numerical performance
+~~~~~~~~~~~~~~~~~~~~~
+
+For a full-scale random QPSK block through the example response, the output SQNR
+against a double-precision overlap-save equalizer must be at least 45 dB. The
+model's error analysis in ``model/`` gives the figures for the default SCALE.
+
+Corner turns
+------------
+
+Each corner turn holds one block in two single-port banks of 2,048 words. The
+sample at row r, column c of the 64 x 64 frame maps to bank (r + c) mod 2, word
+(64r + c) >> 1. Every cycle the turn reads the oldest block in its read order
+and writes the incoming block into the addresses already read, so the order
+alternates between row and column order from frame to frame. Bit 38 of each word
+holds the live bit, bits [35:0] the sample, and bits [37:36] are written as 0.
+
+Both banks work every cycle, one reading and one writing, since 4,096 reads and
+4,096 writes fill exactly 8,192 bank slots per frame. The checkerboard map keeps
+consecutive addresses of either order in different banks, except at row ends,
+where (r, 63) and (r + 1, 0) share a bank. Any distance under 64 cycles between
+the read of an address and its rewrite collides somewhere, for any map of two
+banks, so we read 64 cycles ahead: a frame's read starts 4,032 cycles after its
+first sample arrives, and each incoming sample is written on arrival to the
+address read 64 cycles before. The read at (r, c) and the write at (r - 1, c) are
+then always in different banks, in both orders and across frame boundaries, and
+every sample is written at least 63 cycles before it is read.
+
+A worked example with the read in column order: at cycle 4,032 + i (i < 64) the
+turn reads (i, 0), in bank i mod 2, while the last row of the same frame is
+still arriving and (63, i) is written, in bank (63 + i) mod 2.
+
+Each bank's address, write enable and chip enable come from flops placed beside
+its pins, with the bank choice computed a cycle ahead. Read data is registered
+at once, beside the read pins. An assertion in the corner turn fails any cycle in
+which one bank gets two accesses.
+
+Response memory
+---------------
+
+Two more banks hold H(k) for k = 0 to 4,095: bin k is in bank k[11] at word
+k[10:0], as {Q[15:0], I[15:0]} in bits [31:0], with bits [38:32] written as 0.
+Firmware reaches them over AXI4-Lite while the engine is idle. The banks, their
+address and data flops and their read registers are clocked by an ungated branch
+of core_clk, because firmware loads them while the data path clock is stopped.
+
+Memories
+--------
+
+All ten SRAMs are fakeram7_2048x39 (20.33 x 166.6 um) behind the wrapper
+cde_sram_2048x39. The instances are u_ct0 to u_ct3 and u_response, each with
+u_bank0 and u_bank1. A macro's 92 signal pins are on one long edge on M4: read
+data in the lower third, write data in the middle, and address, enables and clock
+at the top. The macro has one typical Liberty view (218 ps clock to output, 50 ps
+setup and hold), which sign-off derates by 10%, so every figure that rests on it
+is an estimate.
+
+The kit's behavioural model ORs each write into the old word, so the project
+keeps its own model in ``rtl/models``. It reads the old word during a write and
+gives X on the read port when the chip enable is low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - core_clk
+     - 1.176 ns (850 MHz)
+     - chip clock
+     - data path, corner turns, response memory, frame control
+   * - cfg_clk
+     - 2.352 ns (425 MHz)
+     - core_clk divided by 2 in the chip
+     - AXI4-Lite slave and registers
+   * - both, in shift
+     - 10 ns (100 MHz)
+     - tester
+     - scan chains
+
+cfg_clk is synchronous to core_clk, with its rising edges on every other rising
+edge of core_clk at the block's pins. Paths between the two are timed, not
+synchronized. A toggle handshake makes each request from the cfg_clk side act
+exactly once on the core_clk side. Status flags and counters fed by one-cycle
+core_clk events live on core_clk, because cfg_clk samples only every other core
+edge. The AXI side reads them over the timed path, and write-1-to-clear goes
+through the handshake.
+
+Each domain has its own reset, core_rst_n and cfg_rst_n, asserted asynchronously
+and released through the synchronizer cde_reset_sync. Control registers take the
+synchronized reset synchronously, because ASAP7 scan flops have no asynchronous
+reset. Data path registers have no reset. What a reset of each domain alone does
+is given in :doc:`interface`.
+
+The modes are func and shift. In shift, scan_en and scan_mode are 1. scan_mode
+bypasses the reset synchronizers, and scan_en opens every clock gate through its
+test enable. Clock gates sit behind cde_clock_gate around the ASAP7 ICG cell.
+Each gate is held open while its domain's reset is asserted, so a synchronous
+reset reaches every gated flop. The data path is gated while the engine is idle,
+with one gate per stage, and the configuration registers are gated between
+writes. Data path control state returns to its idle values on the first core_clk
+edge after the run signal falls, before the gate closes. Scan is full, with 8
+chains stitched by placement and balanced within 10%. A chain that passes from
+core_clk to cfg_clk flops does so through a lockup latch.
