@@ -192,3 +192,145 @@ def fft64(samples, scale_bits, inverse, rotators):
     data = np.array(samples, dtype=np.int64).reshape(1, POINTS, 2)
     re, im, count = fft64_rows(data[:, :, 0], data[:, :, 1], scale_bits, inverse, rotators)
     return [(int(a), int(b)) for a, b in zip(re[0], im[0])], count
+
+
+# Engine
+
+def scale_field(scale, unit):
+    return scale >> (6 * unit) & 0x3F
+
+
+def halvings(scale):
+    return bin(scale & 0xFFFFFF).count("1")
+
+
+def twiddle_exponents():
+    """Exponent b bitrev6(j) for the sample at 64b + j, as a (b, j) array."""
+    columns = np.arange(POINTS).reshape(POINTS, 1)
+    return (columns * BITREV6.reshape(1, POINTS)) % 4096
+
+
+def response_bins():
+    """Bin k = bitrev6(j) + 64 bitrev6(m) at stream position 64j + m, as a (j, m) array."""
+    return BITREV6.reshape(POINTS, 1) + POINTS * BITREV6.reshape(1, POINTS)
+
+
+def multiply_response(re, im, response, shift):
+    hr = response[:, 0][response_bins()]
+    hi = response[:, 1][response_bins()]
+    product_re, count_re = sat18(rnd(re * hr - im * hi, shift))
+    product_im, count_im = sat18(rnd(re * hi + im * hr, shift))
+    return product_re, product_im, count_re + count_im
+
+
+def _peak(re, im):
+    return int(max(np.abs(re).max(), np.abs(im).max()))
+
+
+def engine_block(block, response, scale, shift, rotators=1, valid=None, trace=None):
+    """One 4,096-sample block through the data path.
+
+    Returns the 4,096 output pairs in natural order (before the overlap is
+    dropped) and the saturation count. If trace is a dict, it receives the peak
+    magnitude after every unit and after every FFT stage.
+    """
+    data = np.array(block, dtype=np.int64).reshape(FRAME, 2)
+    response = np.array(response, dtype=np.int64).reshape(FRAME, 2)
+    if valid is not None:
+        data = data * np.array(valid, dtype=np.int64).reshape(FRAME, 1)
+    re = data[:, 0] << INPUT_SHIFT
+    im = data[:, 1] << INPUT_SHIFT
+    count = 0
+
+    def record(name, peak):
+        if trace is not None:
+            trace[name] = max(trace.get(name, 0), peak)
+
+    def run_fft(name, unit, re, im, inverse):
+        peaks = []
+        re, im, saturated = fft64_rows(re, im, scale_field(scale, unit), inverse, rotators, peaks)
+        for stage, peak in enumerate(peaks):
+            record(f"{name} stage {stage}", peak)
+        return re, im, saturated
+
+    record("input", _peak(re, im))
+
+    # input corner turn: rows are columns b, entries row a
+    re = re.reshape(POINTS, POINTS).T
+    im = im.reshape(POINTS, POINTS).T
+
+    # column FFT and twiddle, rows b, entries j
+    re, im, saturated = run_fft("fft_col", 0, re, im, False)
+    count += saturated
+    re, im, saturated = rotate(re, im, twiddle_exponents(), conjugate=False)
+    count += saturated
+    record("twiddle", _peak(re, im))
+
+    # transpose and row FFT, rows j, entries m
+    re, im, saturated = run_fft("fft_row", 1, re.T, im.T, False)
+    count += saturated
+
+    # response
+    re, im, saturated = multiply_response(re, im, response, shift)
+    count += saturated
+    record("response", _peak(re, im))
+
+    # row IFFT and conjugate twiddle, rows j, entries b
+    re, im, saturated = run_fft("ifft_row", 2, re, im, True)
+    count += saturated
+    re, im, saturated = rotate(re, im, twiddle_exponents().T, conjugate=True)
+    count += saturated
+    record("twiddle_conj", _peak(re, im))
+
+    # transpose and column IFFT, rows b, entries a
+    re, im, saturated = run_fft("ifft_col", 3, re.T, im.T, True)
+    count += saturated
+
+    # output corner turn to n = 64a + b and output rounding
+    re, count_re = sat10(rnd(re.T.reshape(FRAME), INPUT_SHIFT))
+    im, count_im = sat10(rnd(im.T.reshape(FRAME), INPUT_SHIFT))
+    count += count_re + count_im
+    return np.stack([re, im], axis=1), count
+
+
+def engine(blocks, response, overlap, scale, shift, rotators=1, valid=None):
+    """Every block through the engine, each block's kept samples and the sticky flags."""
+    outputs = []
+    flags = {"sat": False, "gap": False}
+    for index, block in enumerate(blocks):
+        block_valid = None if valid is None else valid[index]
+        if block_valid is not None and not all(block_valid):
+            flags["gap"] = True
+        result, count = engine_block(block, response, scale, shift, rotators, block_valid)
+        if count:
+            flags["sat"] = True
+        outputs.append([(int(a), int(b)) for a, b in result[overlap:]])
+    return outputs, flags
+
+
+# Double-precision reference
+
+def nominal_gain(scale, shift):
+    """Gain from the input to the output samples for a unit response, in LSB per LSB."""
+    return 2.0 ** (12 - halvings(scale) - shift)
+
+
+def reference(blocks, response, overlap, scale, shift, valid=None):
+    """Overlap-save equalizer in double precision, with the engine's nominal gain."""
+    response = np.array(response, dtype=np.float64).reshape(FRAME, 2)
+    spectrum = (response[:, 0] + 1j * response[:, 1]) * nominal_gain(scale, shift)
+    outputs = []
+    for index, block in enumerate(blocks):
+        data = np.array(block, dtype=np.float64).reshape(FRAME, 2)
+        if valid is not None:
+            data = data * np.array(valid[index], dtype=np.float64).reshape(FRAME, 1)
+        signal = data[:, 0] + 1j * data[:, 1]
+        outputs.append(np.fft.ifft(np.fft.fft(signal) * spectrum)[overlap:])
+    return outputs
+
+
+# Register defaults from the error analysis
+
+SCALE_DEFAULT = 0x5550FF
+SHIFT_DEFAULT = 15
+OVERLAP_DEFAULT = 1024
