@@ -88,29 +88,34 @@ Default scaling
      - 0x3F
      - 0 to 5
    * - SCALE[11:6], u_fft_row
+     - 0x3F
+     - 0 to 5
+   * - SCALE[17:12], u_ifft_row
+     - 0x00
+     - none
+   * - SCALE[23:18], u_ifft_col
      - 0x03
      - 0 and 1
-   * - SCALE[17:12], u_ifft_row
-     - 0x15
-     - 0, 2 and 4
-   * - SCALE[23:18], u_ifft_col
-     - 0x15
-     - 0, 2 and 4
    * - SHIFT
      - 15
      -
 
-SCALE is 0x5550FF. Its 14 halvings, the shift and A give an overall gain of
+SCALE is 0x0C0FFF. Its 14 halvings, the shift and A give an overall gain of
 A 2^(12 - 14 - 15) = 0.18 from input to output samples. The output of a
 dispersed QPSK stream is close to Gaussian, and at this gain its root mean
 square is about 92 LSB per component, so peaks of more than four standard
 deviations still fit in 10 bits. Output rounding alone then limits the SQNR to
-50.1 dB, and the measured figures below come within 0.05 dB of that, so the
-place of each halving matters far less than the total. We halve every stage of the column
-FFT because a complex magnitude never grows through a halving butterfly or a
-rotation, so the column FFT can't saturate for any input (its components stay
-below sqrt 2 x 2^16). The row FFT grows where the spectrum is still small,
-and the inverse FFTs halve every other stage to hold the level steady.
+50.1 dB, and the figures below come within 0.2 dB of that.
+
+Both forward FFTs halve every stage. A complex magnitude never grows through a
+halving butterfly or a rotation, so no forward stage can saturate for any input
+(every component stays below sqrt 2 x 2^16). With the shift of 15, a response
+with |H(k)| up to 2^15 can't saturate the multiply either, so a full-scale
+tone passes as safely as noise. The inverse FFTs grow from the small spectrum
+back to the output level, and the two halvings at the start of the column IFFT
+keep its last stage about 8 dB below the limit. SCALE 0x5550FF, which halves
+only eight forward stages, gives 0.14 dB more SQNR on QPSK, but a complex tone of
+64 LSB saturates its row FFT.
 
 Error analysis
 --------------
@@ -131,18 +136,18 @@ stream of the workload case.
      - Saturations
      - Output peak (LSB)
    * - 256
-     - 50.05
-     - 50.05
+     - 49.91
+     - 49.91
      - 0
      - 411
    * - 1,024
-     - 50.06
-     - 50.06
+     - 49.92
+     - 49.93
      - 0
      - 385
    * - 2,048
-     - 50.06
-     - 50.06
+     - 49.92
+     - 49.93
      - 0
      - 352
 
@@ -176,25 +181,25 @@ runs of the analysis, at its worst stage, and the headroom to 2^17.
      - 35,658
      - 11.3
    * - u_fft_row
-     - 5
-     - 83,764
-     - 3.9
+     - 0
+     - 24,794
+     - 14.5
    * - u_response
      -
-     - 60,230
-     - 6.8
+     - 3,764
+     - 30.8
    * - u_ifft_row
-     - 3
-     - 58,135
-     - 7.1
+     - 5
+     - 26,416
+     - 13.9
    * - u_twiddle_conj
      -
-     - 52,985
-     - 7.9
+     - 26,482
+     - 13.9
    * - u_ifft_col
-     - 1
-     - 58,256
-     - 7.0
+     - 5
+     - 52,887
+     - 7.9
 
 The output peak of 411 leaves 1.9 dB to the 10-bit limit.
 
@@ -217,40 +222,40 @@ and gaps cases. All cases use the example response.
    * - workload
      - 8
      - 1,024
-     - 0x5550FF
+     - 0x0C0FFF
      - none
      - back-to-back blocks of one QPSK stream
    * - overlap256
      - 3
      - 256
-     - 0x5550FF
+     - 0x0C0FFF
      - none
      - as workload
    * - overlap2048
      - 3
      - 2,048
-     - 0x5550FF
+     - 0x0C0FFF
      - none
      - as workload
    * - gaps
      - 2
      - 1,024
-     - 0x5550FF
+     - 0x0C0FFF
      - GAP
      - 53 samples per block with in_valid low (12 single samples, a run of
        40, and the first sample of block 0 and the last of block 1)
    * - saturation
      - 1
      - 1,024
-     - 0x555000
+     - 0x0C0000
      - SAT
      - every sample 511 + 511j, no forward scaling
    * - cfgreset
      - 4
      - 512
-     - 0xAAA0FF
+     - 0x5550FF
      - none
-     - as workload, inverse FFTs halving stages 1, 3 and 5
+     - as workload, with halving spread over all four FFTs
 
 Samples with in_valid low carry random values, which the engine must replace by
 zero. Every file holds one hexadecimal value per line and can be read with
@@ -289,9 +294,11 @@ on any failure. The functions are also named for pytest.
 * The inverse of the forward FFT returns 64 x within 64 LSB, and both rotator
   settings agree within 8 LSB.
 * A full-scale DC input saturates without scaling and does not with it.
+* Full-scale complex tones pass the engine at the default settings without
+  saturation.
 * The engine reaches at least 45 dB against the reference at both rotator
   settings.
 * The stored vectors equal a fresh generation.
 
-With the sign of one coefficient flipped, seven of the nine checks fail. A
+With the sign of one coefficient flipped, seven of the ten checks fail. A
 single changed line in a stored expected.hex fails the last check.

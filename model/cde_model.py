@@ -331,6 +331,6 @@ def reference(blocks, response, overlap, scale, shift, valid=None):
 
 # Register defaults from the error analysis
 
-SCALE_DEFAULT = 0x5550FF
+SCALE_DEFAULT = 0x0C0FFF
 SHIFT_DEFAULT = 15
 OVERLAP_DEFAULT = 1024

@@ -15,7 +15,7 @@ CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
 
 # forward FFT fields cleared, inverse fields at their default
 SATURATION_SCALE = cde_model.SCALE_DEFAULT & ~0xFFF
-CFGRESET_SCALE = 0xAAA0FF
+CFGRESET_SCALE = 0x5550FF
 
 
 def random_blocks(seed, overlap, count):

@@ -103,6 +103,17 @@ def test_fft64_saturates_on_full_scale_dc():
     assert count == 0
 
 
+def test_full_scale_tones_do_not_saturate():
+    response = stimulus.example_response()
+    time = np.arange(cde_model.FRAME)
+    for frequency in (0, 1, 100, 1000, 2047, 2048, 3000, 4095):
+        tone = 511 * np.exp(2j * np.pi * frequency * time / cde_model.FRAME)
+        block = np.stack([np.round(tone.real), np.round(tone.imag)], axis=1).astype(np.int64)
+        _, count = cde_model.engine_block(block, response, cde_model.SCALE_DEFAULT,
+                                          cde_model.SHIFT_DEFAULT)
+        assert count == 0, f"tone at bin {frequency} saturates {count} times"
+
+
 def test_engine_matches_double_precision_reference():
     overlap = 1024
     blocks = gen_vectors.random_blocks(99, overlap, 2)

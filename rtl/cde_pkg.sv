@@ -9,7 +9,7 @@ package cde_pkg;
   // register defaults, from the model's error analysis
   localparam logic [31:0] ID_VALUE = 32'h0CDE_0100;
   localparam logic [11:0] OVERLAP_DEFAULT = 12'd1024;
-  localparam logic [23:0] SCALE_DEFAULT = 24'h555_0FF;
+  localparam logic [23:0] SCALE_DEFAULT = 24'h0C0_FFF;
   localparam logic [4:0] SHIFT_DEFAULT = 5'd15;
 
   // register map
