@@ -67,13 +67,12 @@ d + D f runs from d - D/2 to d + D/2 samples across the band. We chose
 D = 192 and d = 128, so the group delay spans 32 to 224 samples and fits the
 shortest overlap of 256 with 32 samples to spare on either side. The jump in
 group delay at the band edge gives the impulse response slowly decaying tails,
-and 31.1 dB of its energy lies within the first 257 samples against the rest.
+and the energy outside its first 257 samples is 31.1 dB below the energy inside.
 This limits how well the example compensates a real fiber at overlap 256. It
 does not enter the SQNR below, because the reference uses the same blocks.
 
 Each component is rounded to 16 bits with A = 23593, which is 0.72 of 2^15.
-With the response shift of 15 the response multiply then has a gain of 0.72,
-which keeps the spectrum near the middle of the 18-bit range.
+With the response shift of 15 the response multiply has a gain of 0.72.
 
 Default scaling
 ---------------
@@ -110,8 +109,8 @@ deviations still fit in 10 bits. Output rounding alone then limits the SQNR to
 Both forward FFTs halve every stage. A complex magnitude never grows through a
 halving butterfly or a rotation, so no forward stage can saturate for any input
 (every component stays below sqrt 2 x 2^16). With the shift of 15, a response
-with |H(k)| up to 2^15 can't saturate the multiply either, so a full-scale
-tone passes as safely as noise. The inverse FFTs grow from the small spectrum
+with |H(k)| up to 2^15 can't saturate the multiply either, and a full-scale
+tone passes the engine without saturation. The inverse FFTs grow from the small spectrum
 back to the output level, and the two halvings at the start of the column IFFT
 keep its last stage about 8 dB below the limit. SCALE 0x5550FF, which halves
 only eight forward stages, gives 0.14 dB more SQNR on QPSK, but a complex tone of
