@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it and recomputed its budgets. The index algebra, the bank schedule, the
+latency sum, throughput, the register map and the SRAM facts held. The table
+keeps each fault found, its fix and the test or run that covers it. Bench runs
+are named as in ``design.json`` (for example ``test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Each corner turn wrote every sample through a 64-entry delay, about
+       10,000 cells and 256 cycles in all.
+     - medium
+     - Read 64 cycles ahead. A frame's read starts 4,032 cycles after its first
+       sample, and each sample is written on arrival to the address read 64
+       cycles earlier.
+     - The bank assertion in cde_corner_turn, live in every bench run; bench
+       runs ``test=workload`` (back to back) and ``test=refusal_gaps`` (bubble
+       frames) bit-exact against the model.
+   * - DR-02
+     - A gated flop misses the synchronous reset while its gate is closed.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted.
+     - Four-state simulation from reset with no traffic (``make xcheck``);
+       bench run ``test=power_up``.
+   * - DR-03
+     - A cfg reset alone returned OVERLAP, SCALE and the shift to their defaults
+       under blocks still in flight.
+     - high
+     - The data path uses core_clk copies, loaded only while idle and reset only
+       by the core reset.
+     - Bench run ``test=cfg_reset``.
+   * - DR-04
+     - The toggle handshake lost step across independent resets, giving a
+       spurious response access or OKAY for a write that never happened.
+     - high
+     - Either reset clears both ends. An access pending at core reset ends with
+       SLVERR.
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset``.
+   * - DR-05
+     - One-cycle core_clk events held in cfg_clk registers are lost on every
+       other phase.
+     - medium
+     - Counters and sticky bits live on core_clk. AXI reads them over the timed
+       path, and write-1-to-clear goes through the handshake.
+     - Bench run ``test=saturation`` (both start phases against cfg_clk).
+   * - DR-06
+     - An internal stage could overflow and wrap silently for a legal SCALE.
+     - medium
+     - Every stage saturates at its word width and sets the sticky saturation
+       bit.
+     - Bench run ``test=saturation`` (full-scale DC block, forward scaling off).
+   * - DR-07
+     - Gating the whole data path while idle stopped the response banks that
+       firmware loads only while idle.
+     - medium
+     - The response banks and their registers stay on an ungated branch.
+     - Bench run ``test=response``.
+   * - DR-08
+     - The south band held 79% of the logic in 43% of the free area (97% local
+       utilization).
+     - high
+     - Macro pairs back to back with pins outward, logic columns between the
+       buffers they join, column and band sizes from each unit's cells.
+     - Trial placement with per-region utilization from
+       ``flow/scripts/check_floorplan.tcl``, the congestion map and the layout
+       picture in ``runs/``.
+   * - DR-09
+     - The cell budget left out the corner-turn delays, so placed instances
+       would end well above 50,000.
+     - medium
+     - Delays removed (DR-01). Placed instances budgeted with tree and repair
+       overhead, and ROTATORS chosen by the placed count.
+     - Trial synthesis and placement at ROTATORS = 1 and 2, recorded in
+       ``runs/``.
+   * - DR-10
+     - The sign-off cell ceiling of 100,000 lets a netlist of three times the
+       requirement pass the size check.
+     - low
+     - No change. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The target of about 50,000 placed
+       instances is measured by the project's own count.
+     - Placed instance count in the README's targets table, from
+       ``flow/scripts/check_floorplan.tcl``.
+   * - DR-11
+     - SRAM address and control inputs driven straight from flops fail the
+       macro's 50 ps hold at the fast corner.
+     - medium
+     - Each macro's clock pin joins the register tree ahead of its input flops.
+       Hold buffers are the fallback.
+     - Sign-off hold at FF on every macro input pin (``signoff run``, timing
+       group), after the clock tree is built.
+   * - DR-12
+     - Sign-off treats core_clk and cfg_clk as unrelated unless they are
+       listed, so every timed crossing fails.
+     - low
+     - The sign-off configuration lists the pair under related_clocks.
+     - Sign-off crossings check (``signoff run``, logic group).
