@@ -1,8 +1,8 @@
 // General rotator by W64^e (or W64^-e when CONJUGATE), e set by the position in the row.
 // The exponent follows the factor of forward stage STAGE, and the coefficient comes
-// from a nine-entry table of the first eighth of a turn and its symmetries. Each
-// real product is split at bit 9 of the coefficient, so the four products take
-// two cycles and their exact sum is rounded and clamped in a third and fourth.
+// from a nine-entry table of the first eighth of a turn and its symmetries. The
+// four real products take one cycle, and their exact sums are rounded and
+// clamped in the next.
 
 module cde_rotator #(
   parameter bit CONJUGATE = 0,
@@ -58,66 +58,31 @@ module cde_rotator #(
     {cosine, sine} <= coefficient(exponent);
   end
 
-  // stage 2: partial products, coefficient split into a signed high and unsigned low part
-  logic signed [9:0] cosine_low;
-  logic signed [8:0] cosine_high;
-  logic signed [9:0] sine_low;
-  logic signed [8:0] sine_high;
-  logic signed [27:0] a_cosine_low;
-  logic signed [26:0] a_cosine_high;
-  logic signed [27:0] b_sine_low;
-  logic signed [26:0] b_sine_high;
-  logic signed [27:0] b_cosine_low;
-  logic signed [26:0] b_cosine_high;
-  logic signed [27:0] a_sine_low;
-  logic signed [26:0] a_sine_high;
-
-  assign cosine_low = {1'b0, cosine[8:0]};
-  assign cosine_high = cosine[17:9];
-  assign sine_low = {1'b0, sine[8:0]};
-  assign sine_high = sine[17:9];
-
-  always_ff @(posedge clk) begin
-    a_cosine_low <= a * cosine_low;
-    a_cosine_high <= a * cosine_high;
-    b_sine_low <= b * sine_low;
-    b_sine_high <= b * sine_high;
-    b_cosine_low <= b * cosine_low;
-    b_cosine_high <= b * cosine_high;
-    a_sine_low <= a * sine_low;
-    a_sine_high <= a * sine_high;
-  end
-
-  // stage 3: exact sums, rounded at bit 16
+  // stage 2: the four real products
   logic signed [35:0] a_cosine;
   logic signed [35:0] b_sine;
   logic signed [35:0] b_cosine;
   logic signed [35:0] a_sine;
-  logic signed [19:0] real_sum;
-  logic signed [19:0] imaginary_sum;
-  logic signed [19:0] rounded [2];
-
-  assign a_cosine = 36'(a_cosine_high) * 36'sd512 + 36'(a_cosine_low);
-  assign b_sine = 36'(b_sine_high) * 36'sd512 + 36'(b_sine_low);
-  assign b_cosine = 36'(b_cosine_high) * 36'sd512 + 36'(b_cosine_low);
-  assign a_sine = 36'(a_sine_high) * 36'sd512 + 36'(a_sine_low);
-
-  if (CONJUGATE) begin : g_conjugate
-    assign real_sum = 20'((a_cosine - b_sine + 36'sd32768) >>> 16);
-    assign imaginary_sum = 20'((b_cosine + a_sine + 36'sd32768) >>> 16);
-  end else begin : g_forward
-    assign real_sum = 20'((a_cosine + b_sine + 36'sd32768) >>> 16);
-    assign imaginary_sum = 20'((b_cosine - a_sine + 36'sd32768) >>> 16);
-  end
 
   always_ff @(posedge clk) begin
-    rounded[0] <= real_sum;
-    rounded[1] <= imaginary_sum;
+    a_cosine <= a * cosine;
+    b_sine <= b * sine;
+    b_cosine <= b * cosine;
+    a_sine <= a * sine;
   end
 
-  // stage 4: clamp to 18 bits
+  // stage 3: exact sums, rounded at bit 16 and clamped to 18 bits
+  logic signed [19:0] rounded [2];
   logic [17:0] result [2];
   logic [1:0] clamped;
+
+  if (CONJUGATE) begin : g_conjugate
+    assign rounded[0] = 20'((a_cosine - b_sine + 36'sd32768) >>> 16);
+    assign rounded[1] = 20'((b_cosine + a_sine + 36'sd32768) >>> 16);
+  end else begin : g_forward
+    assign rounded[0] = 20'((a_cosine + b_sine + 36'sd32768) >>> 16);
+    assign rounded[1] = 20'((b_cosine - a_sine + 36'sd32768) >>> 16);
+  end
 
   for (genvar c = 0; c < 2; c++) begin : g_clamp
     assign clamped[c] = (rounded[c][19:17] != 3'b000) && (rounded[c][19:17] != 3'b111);
@@ -131,24 +96,21 @@ module cde_rotator #(
   // live saturation flag
   logic live_1;
   logic live_2;
-  logic live_3;
 
   always_ff @(posedge clk) begin
     if (!run) begin
       live_1 <= 1'b0;
       live_2 <= 1'b0;
-      live_3 <= 1'b0;
       sat <= 1'b0;
     end else begin
       live_1 <= in_live;
       live_2 <= live_1;
-      live_3 <= live_2;
-      sat <= live_3 & (|clamped);
+      sat <= live_2 & (|clamped);
     end
   end
 
   cde_marker_delay #(
-    .LATENCY(4)
+    .LATENCY(3)
   ) u_markers (
     .clk(clk),
     .run(run),

@@ -38,10 +38,12 @@ module cde_sdf_butterfly #(
   end
 
   // delay line
+  // Each flop holds the complement of the one before it, so the library's
+  // flops, which have only an inverted output, chain without inverters.
   logic [35:0] delay_line [DELAY];
   logic [35:0] stored;
 
-  assign stored = delay_line[DELAY-1];
+  assign stored = (DELAY % 2 == 1) ? delay_line[DELAY-1] : ~delay_line[DELAY-1];
 
   // sum and difference per component, halved or saturated
   logic signed [19:0] sum_wide [2];
@@ -75,7 +77,7 @@ module cde_sdf_butterfly #(
   always_ff @(posedge clk) begin
     delay_line[0] <= second_half ? {difference[1], difference[0]} : in_data;
     for (int i = 1; i < DELAY; i++) begin
-      delay_line[i] <= delay_line[i-1];
+      delay_line[i] <= ~delay_line[i-1];
     end
     out_data <= second_half ? {sum[1], sum[0]} : stored;
   end

@@ -1,7 +1,7 @@
 // Multiplier by the constant W8^k (or its conjugate), with k from two position bits.
 // The factor applies where position bit 4-STAGE is set, and k = bit (6-STAGE)
-// + 2 bit (5-STAGE). Odd k multiplies the sum or difference of the components
-// by 46341 over two cycles, k = 2 is a quarter turn and k = 0 passes the sample.
+// + 2 bit (5-STAGE). Odd k multiplies a sum or difference of the components by
+// 46341 in the second cycle, k = 2 is a quarter turn and k = 0 passes the sample.
 
 module cde_w8_multiplier #(
   parameter bit CONJUGATE = 0,
@@ -85,7 +85,6 @@ module cde_w8_multiplier #(
   // stage 1: operands
   logic signed [19:0] operand [2];
   logic [35:0] bypass_1;
-  logic product_1;
 
   always_ff @(posedge clk) begin
     operand[0] <= real_operand;
@@ -93,66 +92,42 @@ module cde_w8_multiplier #(
     bypass_1 <= bypass;
   end
 
-  // stage 2: 46341 x = 11 x 2^12 + 1285 x, rounding constant in the low part
-  logic signed [22:0] high_part [2];
-  logic signed [30:0] low_part [2];
-  logic [35:0] bypass_2;
-  logic product_2;
-
-  for (genvar c = 0; c < 2; c++) begin : g_partial
-    always_ff @(posedge clk) begin
-      high_part[c] <= 23'(operand[c]) * 23'sd11;
-      low_part[c] <= 31'(operand[c]) * 31'sd1285 + 31'sd32768;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    bypass_2 <= bypass_1;
-  end
-
-  // stage 3: rounded product, clamped
+  // stage 2: product by 46341, rounded at bit 16 and clamped to 18 bits
   logic signed [18:0] rounded [2];
   logic [17:0] product [2];
   logic [1:0] clamped;
 
-  for (genvar c = 0; c < 2; c++) begin : g_round
-    assign rounded[c] = 19'((35'(high_part[c]) * 35'sd4096 + 35'(low_part[c])) >>> 16);
+  for (genvar c = 0; c < 2; c++) begin : g_product
+    assign rounded[c] = 19'((36'(operand[c]) * 36'sd46341 + 36'sd32768) >>> 16);
     assign clamped[c] = rounded[c][18] != rounded[c][17];
     assign product[c] = clamped[c] ? {rounded[c][18], {17{~rounded[c][18]}}} : rounded[c][17:0];
   end
 
-  always_ff @(posedge clk) begin
-    out_data <= product_2 ? {product[1], product[0]} : bypass_2;
-  end
-
   // control: product select and live saturation flags
+  logic product_1;
   logic product_live_1;
-  logic product_live_2;
   logic turn_sat_1;
-  logic turn_sat_2;
 
   always_ff @(posedge clk) begin
     if (!run) begin
       product_1 <= 1'b0;
-      product_2 <= 1'b0;
       product_live_1 <= 1'b0;
-      product_live_2 <= 1'b0;
       turn_sat_1 <= 1'b0;
-      turn_sat_2 <= 1'b0;
       sat <= 1'b0;
     end else begin
       product_1 <= rotate & power[0];
-      product_2 <= product_1;
       product_live_1 <= in_live & rotate & power[0];
-      product_live_2 <= product_live_1;
       turn_sat_1 <= in_live & rotate & (power == 2'd2) & turn_clamped;
-      turn_sat_2 <= turn_sat_1;
-      sat <= turn_sat_2 | (product_live_2 & (|clamped));
+      sat <= turn_sat_1 | (product_live_1 & (|clamped));
     end
   end
 
+  always_ff @(posedge clk) begin
+    out_data <= product_1 ? {product[1], product[0]} : bypass_1;
+  end
+
   cde_marker_delay #(
-    .LATENCY(3)
+    .LATENCY(2)
   ) u_markers (
     .clk(clk),
     .run(run),

@@ -36,7 +36,7 @@ for inverse in 0 1; do
   done
 done
 
-sed 's/assign real_sum = 20'"'"'((a_cosine + b_sine/assign real_sum = 20'"'"'((a_cosine - b_sine/' \
+sed 's/assign rounded\[0\] = 20'"'"'((a_cosine + b_sine/assign rounded[0] = 20'"'"'((a_cosine - b_sine/' \
   "$root/rtl/cde_rotator.sv" > "$build/cde_rotator_flipped.sv"
 if cmp -s "$root/rtl/cde_rotator.sv" "$build/cde_rotator_flipped.sv"; then
   echo "FAIL: the flipped rotator could not be made"
