@@ -255,7 +255,8 @@ module cde_response (
     end
   end
 
-  // rnd(v, sh) is computed as ((2v >>> sh) + 1) >>> 1, which also gives v for sh = 0
+  // shift by sh
+  // We compute rnd(v, sh) as ((2v >>> sh) + 1) >>> 1, which also gives v for sh = 0.
   logic signed [35:0] real_doubled;
   logic signed [35:0] imag_doubled;
   logic signed [35:0] real_shifted;

@@ -1,5 +1,4 @@
-// Response testbench: access port load and read-back, then the multiply
-// bit-exact against the unit_response vectors
+// Response testbench: access port, then the multiply against the unit_response vectors
 
 `timescale 1ns / 1ps
 
