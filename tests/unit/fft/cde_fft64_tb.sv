@@ -152,6 +152,11 @@ module cde_fft64_tb;
     cycle <= cycle + 1;
     run_before <= run;
 
+    if (cycle > 0 && $isunknown({out_first, out_live, sat})) begin
+      errors++;
+      $error("cycle %0d: unknown control output, out_first %b out_live %b sat %b", cycle, out_first, out_live, sat);
+    end
+
     if (!run_before && (out_first || out_live || sat)) begin
       errors++;
       $error("cycle %0d: out_first %b out_live %b sat %b one cycle after run was low", cycle, out_first, out_live, sat);
