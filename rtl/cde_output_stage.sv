@@ -1,7 +1,8 @@
 // Overlap drop, rounding to 10 bits and the east port flops.
 // Samples arrive in natural order from the output corner turn. The position
 // counter restarts on first, and only live samples at or past the overlap leave,
-// as sat10(rnd(y, 7)) per component.
+// as sat10(rnd(y, 7)) per component. Saturation counts in the dropped overlap
+// too, as in the model.
 
 module cde_output_stage
   import cde_pkg::*;
@@ -88,7 +89,7 @@ module cde_output_stage
     end else begin
       out_valid <= keep;
       out_start <= live_rounded & (position == overlap);
-      sat <= keep & (clamp_i | clamp_q);
+      sat <= live_rounded & (clamp_i | clamp_q);
     end
   end
 

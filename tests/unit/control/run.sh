@@ -1,0 +1,76 @@
+#!/bin/sh
+# Unit tests of the frame control, the output stage and the registers, each
+# followed by a broken copy of its unit that the bench must fail.
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/control
+mkdir -p "$build"
+rtl=$root/rtl
+
+# package constants that one unit alone leaves unused are no finding here
+lint() {
+  verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM -I"$rtl" "$rtl/cde_pkg.sv" "$rtl/models/ICGx1_ASAP7_75t_R.sv" \
+    "$rtl/cde_reset_sync.sv" "$rtl/cde_clock_gate.sv" "$rtl/cde_frame_control.sv" \
+    "$rtl/cde_output_stage.sv" "$rtl/cde_registers.sv" "$rtl/cde_core_registers.sv" \
+    --top-module "$1"
+}
+
+# simulate NAME BENCH FILES...
+simulate() {
+  name=$1
+  bench=$2
+  shift 2
+  # one output file, because the simulator's split build loses fork state
+  verilator --binary --timing --assert --timescale 1ns/1ps -j 4 --quiet --output-split 0 \
+    --output-split-cfuncs 0 -I"$rtl" \
+    --top-module "$bench" -Mdir "$build/$name" "$rtl/cde_pkg.sv" "$@" \
+    "$root/tests/unit/control/$bench.sv" > "$build/$name.build.log" 2>&1
+  "$build/$name/V$bench" > "$build/$name.log" 2>&1
+}
+
+# broken NAME FILE EXPRESSION: a copy of FILE with one rule broken
+broken() {
+  sed "$3" "$rtl/$2" > "$build/$1.sv"
+  if cmp -s "$rtl/$2" "$build/$1.sv"; then
+    echo "FAIL: the broken copy $1 could not be made"
+    exit 1
+  fi
+}
+
+# expect_failure NAME BENCH FILES...
+expect_failure() {
+  if simulate "$@"; then
+    echo "FAIL: $2 passed the broken copy $1"
+    exit 1
+  fi
+  if ! grep -q "FAIL" "$build/$1.log"; then
+    echo "FAIL: $2 stopped on the broken copy $1 without a check failing"
+    cat "$build/$1.log"
+    exit 1
+  fi
+  echo "$2 rejects $1: $(grep -m1 -E 'errors|FAIL' "$build/$1.log")"
+}
+
+for unit in cde_frame_control cde_output_stage cde_registers cde_core_registers cde_reset_sync cde_clock_gate; do
+  lint $unit
+done
+
+simulate frame tb_frame_control "$rtl/cde_frame_control.sv"
+grep -E "frame control:|PASS" "$build/frame.log"
+simulate output tb_output_stage "$rtl/cde_output_stage.sv"
+grep -E "output stage:|PASS" "$build/output.log"
+registers_files="$rtl/models/ICGx1_ASAP7_75t_R.sv $rtl/cde_reset_sync.sv $rtl/cde_clock_gate.sv"
+# shellcheck disable=SC2086
+simulate registers tb_registers $registers_files "$rtl/cde_registers.sv" "$rtl/cde_core_registers.sv"
+grep -E "registers:|PASS" "$build/registers.log"
+
+broken frame_drain5 cde_frame_control.sv 's/DRAIN_FRAMES = 6;/DRAIN_FRAMES = 5;/'
+expect_failure frame_drain5 tb_frame_control "$build/frame_drain5.sv"
+broken output_keep_all cde_output_stage.sv 's/assign keep = live_rounded & (position >= overlap);/assign keep = live_rounded;/'
+expect_failure output_keep_all tb_output_stage "$build/output_keep_all.sv"
+broken registers_clear_wins cde_core_registers.sv 's/sticky <= (sticky & ~clear_mask) | events;/sticky <= (sticky | events) \& ~clear_mask;/'
+# shellcheck disable=SC2086
+expect_failure registers_clear_wins tb_registers $registers_files "$rtl/cde_registers.sv" "$build/registers_clear_wins.sv"
+
+echo "PASS control unit tests"
