@@ -1,0 +1,66 @@
+#!/usr/bin/env tclsh
+# Equivalence of the placed netlist with the RTL: gatesyn writes the reference, eqcheck proves it
+#   tclsh tools/equiv.tcl WORK NETLIST STAGES ROTATORS THREADS
+# RTL_FILES, LIBS_SS and LIBS_MACRO come from the environment.
+
+lassign $argv work netlist stages rotators threads
+
+# eqcheck refuses paths through links and inputs in its own folder
+file mkdir $work
+set work [file normalize $work]
+file delete -force $work/in
+file mkdir $work/in
+set libs [concat $::env(LIBS_SS) $::env(LIBS_MACRO)]
+
+# The scan outputs exist only in the layout, so both sides lose them.
+set input [open $netlist r]
+set text [read $input]
+close $input
+set ports [regsub {,\s*scan_out\M} $text {}]
+if {$ports eq $text} {
+  puts stderr "equiv: no scan_out in the port list of $netlist"
+  exit 1
+}
+set stripped [regsub {\moutput\s+\[7:0\]\s+scan_out\s*;} $ports {wire [7:0] scan_out;}]
+if {$stripped eq $ports} {
+  puts stderr "equiv: no scan_out declaration in $netlist"
+  exit 1
+}
+set output [open $work/in/net.v w]
+puts -nonewline $output $stripped
+close $output
+
+set command [list gatesyn ref --top cde_engine -G ROTATORS=$rotators --threads $threads \
+  --remove-port scan_out -o $work/in/ref.v --findings $work/in/findings.txt]
+foreach lib $libs {
+  lappend command --lib $lib
+}
+exec {*}$command {*}$::env(RTL_FILES) >@ stdout 2>@ stderr
+file copy $stages $work/in/stages
+
+set job [open $work/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: 'cde_engine'"
+puts $job "verilog_design2_top: 'cde_engine'"
+puts $job "liberty_files: \[[join [lmap lib $libs {string cat ' $lib '}] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \['core_clk', 'cfg_clk'\]"
+puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
+puts $job "hints: \['in/stages'\]"
+puts $job "threads: $threads"
+puts $job "budget_wall_s: 1500"
+puts $job "report_json: report.json"
+puts $job "log_file: eqcheck.log"
+close $job
+
+cd $work
+if {[catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]} {
+  puts stderr "equiv: eqcheck did not prove the netlist ($message)"
+  exit 1
+}
+puts "equiv: the placed netlist equals the RTL"
