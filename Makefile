@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
-.PHONY: libs synth floorplan place check equiv early ci lock-design-bench clean
+.PHONY: libs synth floorplan place check check-bad equiv early ci clean
 
 # Libraries
 libs: $(LIBS_MK)
@@ -62,8 +62,45 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin
     flow/scan_enable_tree.tcl flow/place_outputs.tcl
 	$(ORFS) do-place
 	mkdir -p $(CHECK_DIR)
-	RESULTS=$(RESULTS) LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_place.log 2>&1 \
+	RESULTS=$(RESULTS) SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_place.log 2>&1 \
 	  || (tail -30 $(CHECK_DIR)/report_place.log; exit 1)
+
+# Floorplan and scan targets on the placed design
+check: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECK_DIR)
+	RESULTS=$(RESULTS) FLOW_CONFIG=flow/config.mk CHECK_DB=$(RESULTS)/3_place.odb \
+	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1 \
+	  || (grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log; exit 1)
+	grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log
+
+# The check must catch a bad floorplan: bank 1 of u_ct2 turned to face its pair
+check-bad: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECK_DIR)
+	RESULTS=$(RESULTS) BAD_DB=$(abspath $(CHECK_DIR))/bad.odb \
+	  $(LAYOUT_BATCH) tests/cases/floorplan_bad/make_bad.tcl > $(CHECK_DIR)/make_bad.log 2>&1
+	if RESULTS=$(RESULTS) FLOW_CONFIG=flow/config.mk CHECK_DB=$(CHECK_DIR)/bad.odb \
+	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep -E "^FAIL" $(CHECK_DIR)/check_bad.log
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(RESULTS)/3_place.odb
+	RTL_FILES="$(RTL_FILES)" LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(EQUIV_RUN) $(BUILD)/equiv/$(FLOW_VARIANT) $(RESULTS)/3_place.v $(SYNTH_DIR)/stages $(ROTATORS) $(THREADS)
+
+# Sign-off's early checks on the placed DEF
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/cde_engine.toml --early $(RESULTS)/3_place.def
+
+# Everything that CI runs, in order
+ci:
+	signoff run signoff/cde_engine.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) check-bad
+	$(MAKE) equiv
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv

@@ -57,3 +57,6 @@ while {1} {
   }
 }
 puts "Scan enable tree: $created buffers in $level levels"
+
+# New buffers need their supplies
+global_connect

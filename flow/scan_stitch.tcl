@@ -120,3 +120,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain: [expr {$last - $first + 1}] flops"
 }
 puts "Scan chains: $total flops, $latches lockup latches"
+
+# New latches need their supplies
+global_connect

@@ -63,3 +63,11 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 2352 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# Scan ports
+# They carry no functional data, but the chain ends are functional flops, so
+# they keep half a period each way rather than go untimed.
+set_input_delay {*}$core_outside -max 588 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,46 @@
+# cde_engine scan shift mode (times in ps, loads in fF)
+
+# Both clocks come from the tester at 100 MHz with the same edges.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so its delays and checks get 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# Shift: every clock gate open, reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan ports, half the shift period each way
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# The tester also holds the functional pins and both resets, which reach the
+# flops through the bypassed synchronizers, at the same budget.
+set held_inputs [get_ports {core_rst_n cfg_rst_n in_valid in_start in_sample[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay {*}$core_outside -max 5000 $held_inputs
+set_input_delay {*}$core_outside -min 0 $held_inputs
+set observed_outputs [get_ports {in_accept out_valid out_start out_sample[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay {*}$core_outside -max 5000 $observed_outputs
+set_output_delay {*}$core_outside -min 0 $observed_outputs
