@@ -73,4 +73,25 @@ broken registers_clear_wins cde_core_registers.sv 's/sticky <= (sticky & ~clear_
 # shellcheck disable=SC2086
 expect_failure registers_clear_wins tb_registers $registers_files "$rtl/cde_registers.sv" "$build/registers_clear_wins.sv"
 
+# whole engine on every model case, then with broken output rounding
+engine_files=$(ls "$rtl"/cde_*.sv | grep -v -e cde_pkg.sv -e cde_output_stage.sv)
+# shellcheck disable=SC2086
+simulate engine tb_engine_smoke "$rtl"/models/*.v "$rtl"/models/*.sv $engine_files "$rtl/cde_output_stage.sv"
+for case_dir in "$root"/tests/cases/*/; do
+  if [ ! -f "$case_dir/params.hex" ]; then
+    continue
+  fi
+  blocks=$(printf '%d' "0x$(sed -n 4p "$case_dir/params.hex")")
+  log=$build/engine_$(basename "$case_dir").log
+  if ! "$build/engine/Vtb_engine_smoke" +cases="$case_dir" +blocks="$blocks" > "$log" 2>&1; then
+    grep -E "engine smoke|FAIL" "$log" || tail -5 "$log"
+    echo "FAIL: engine on $(basename "$case_dir")"
+    exit 1
+  fi
+  echo "$(basename "$case_dir"), $blocks blocks: $(grep -E 'latency_cycles' "$log"), $(grep -m1 'engine smoke:' "$log")"
+done
+broken engine_rounding cde_output_stage.sv 's/+ (WIDTH + 1)'"'"'(64)/+ (WIDTH + 1)'"'"'(63)/'
+# shellcheck disable=SC2086
+expect_failure engine_rounding tb_engine_smoke "$rtl"/models/*.v "$rtl"/models/*.sv $engine_files "$build/engine_rounding.sv"
+
 echo "PASS control unit tests"
