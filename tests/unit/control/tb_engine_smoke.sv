@@ -6,8 +6,15 @@ module tb_engine_smoke;
 
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+
+  // the resets assert before the first clock edge, as at power-up
+  initial begin
+    #0.3;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
 
   always #0.588 core_clk = ~core_clk;
   always #1.176 cfg_clk = ~cfg_clk;
@@ -127,6 +134,9 @@ module tb_engine_smoke;
   int received = 0;
   int mismatches = 0;
   int kept;
+  int overlap;
+  int blocks;
+  logic [31:0] value;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -150,10 +160,6 @@ module tb_engine_smoke;
     end
   end
 
-  logic [31:0] value;
-  int overlap;
-  int blocks;
-
   initial begin
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/workload";
@@ -169,6 +175,10 @@ module tb_engine_smoke;
     end
 
     repeat (6) @(negedge core_clk);
+    if ($isunknown({in_accept, out_valid, out_start, out_sample, awready, wready, bvalid, arready, rvalid, rdata, scan_out})) begin
+      errors++;
+      $display("an output is unknown in reset");
+    end
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     repeat (6) @(negedge core_clk);
