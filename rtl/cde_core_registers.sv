@@ -116,7 +116,9 @@ module cde_core_registers
         end
       end
 
-      // a write is committed when it is issued, a read when its data is back
+      // A write is committed when it is issued and a read when its data is
+      // back. A core reset in the one cycle between a write's issue and the
+      // cfg edge that sees its acknowledge still ends it with SLVERR.
       if (!cfg_rst_n) begin
         acknowledge_toggle <= 1'b0;
         reading <= 1'b0;

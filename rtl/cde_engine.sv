@@ -1,5 +1,4 @@
-// CDE engine top: frame control, the eleven data path stages, the output stage,
-// the registers, reset synchronizers and clock gates.
+// CDE engine top level
 
 module cde_engine
   import cde_pkg::*;
