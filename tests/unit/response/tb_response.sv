@@ -108,6 +108,9 @@ module tb_response;
   int live_checked = 0;
   int saturations = 0;
 
+  // Outputs count from the first edge with run low, which clears the unit's control.
+  logic settled = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
@@ -119,7 +122,7 @@ module tb_response;
       pending.push_back(driven);
     end
 
-    if (out_first) begin
+    if (settled && out_first) begin
       if (latency < 0) begin
         latency = int'(cycle - first_cycle);
       end
@@ -149,12 +152,13 @@ module tb_response;
         saturations++;
       end
     end
-    else if (out_live || sat) begin
+    else if (settled && (out_live || sat)) begin
       $display("output active before the first frame at cycle %0d", cycle);
       errors++;
     end
 
     if (!run) begin
+      settled = 1'b1;
       pending.delete();
       positioned = 1'b0;
       checking = 1'b0;

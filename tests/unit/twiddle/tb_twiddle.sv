@@ -49,6 +49,9 @@ module tb_twiddle #(
   int live_checked = 0;
   int saturations = 0;
 
+  // Outputs count from the first edge with run low, which clears the unit's control.
+  logic settled = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
@@ -60,7 +63,7 @@ module tb_twiddle #(
       pending.push_back(driven);
     end
 
-    if (out_first) begin
+    if (settled && out_first) begin
       if (latency < 0) begin
         latency = int'(cycle - first_cycle);
       end
@@ -90,12 +93,13 @@ module tb_twiddle #(
         saturations++;
       end
     end
-    else if (out_live || sat) begin
+    else if (settled && (out_live || sat)) begin
       $display("output active before the first frame at cycle %0d", cycle);
       errors++;
     end
 
     if (!run) begin
+      settled = 1'b1;
       pending.delete();
       positioned = 1'b0;
       checking = 1'b0;
