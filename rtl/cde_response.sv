@@ -72,7 +72,7 @@ module cde_response (
 
   // bank control flops, shared by the stream and the access port
   logic [1:0] bank_enable;
-  logic bank_write;
+  logic [1:0] bank_write;
   logic [10:0] bank0_address;
   logic [10:0] bank1_address;
   logic [31:0] bank_write_data;
@@ -82,14 +82,14 @@ module cde_response (
   always_ff @(posedge bank_clk) begin
     if (access_request) begin
       bank_enable <= {access_bin[11], !access_bin[11]};
-      bank_write <= access_write;
+      bank_write <= {access_write && access_bin[11], access_write && !access_bin[11]};
       bank0_address <= access_bin[10:0];
       bank1_address <= access_bin[10:0];
       read_bank_pipe[0] <= access_bin[11];
     end
     else begin
       bank_enable <= {positioned && bin[11], positioned && !bin[11]};
-      bank_write <= 1'b0;
+      bank_write <= 2'b00;
       bank0_address <= bin[10:0];
       bank1_address <= bin[10:0];
       read_bank_pipe[0] <= bin[11];
@@ -118,7 +118,7 @@ module cde_response (
   cde_sram_2048x39 u_bank0 (
     .clk(bank_clk),
     .chip_enable(bank_enable[0]),
-    .write_enable(bank_write),
+    .write_enable(bank_write[0]),
     .address(bank0_address),
     .write_data({7'd0, bank_write_data}),
     .read_data(bank0_read_data)
@@ -127,7 +127,7 @@ module cde_response (
   cde_sram_2048x39 u_bank1 (
     .clk(bank_clk),
     .chip_enable(bank_enable[1]),
-    .write_enable(bank_write),
+    .write_enable(bank_write[1]),
     .address(bank1_address),
     .write_data({7'd0, bank_write_data}),
     .read_data(bank1_read_data)

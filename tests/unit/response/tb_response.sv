@@ -27,8 +27,23 @@ module tb_response;
 
   always #0.588 clk = ~clk;
 
+  // data path clock gated as in the engine, open while run or one cycle after
+  logic run_delayed = 1'b0;
+  logic gate_open = 1'b0;
+  logic gated_clk;
+
+  always @(posedge clk) begin
+    run_delayed <= run;
+  end
+
+  always @(negedge clk) begin
+    gate_open <= run || run_delayed;
+  end
+
+  assign gated_clk = clk && gate_open;
+
   cde_response dut (
-    .clk(clk),
+    .clk(gated_clk),
     .bank_clk(clk),
     .run(run),
     .shift(shift),
