@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
-.PHONY: libs synth floorplan place check check-bad equiv early ci clean
+.PHONY: libs synth floorplan place check check-bad equiv early picture ci clean
 
 # Libraries
 libs: $(LIBS_MK)
@@ -59,7 +59,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/config.mk flow/floorplan.tcl flow/sc
 # Placement: first global placement, scan stitch, pins, timing-driven placement
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl \
-    flow/scan_enable_tree.tcl flow/place_outputs.tcl
+    flow/test_port_buffers.tcl flow/place_outputs.tcl
 	$(ORFS) do-place
 	mkdir -p $(CHECK_DIR)
 	RESULTS=$(RESULTS) SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
@@ -92,6 +92,13 @@ equiv: $(RESULTS)/3_place.odb
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/cde_engine.toml --early $(RESULTS)/3_place.def
+
+# Picture of the placed layout
+picture: $(RESULTS)/3_place.odb
+	mkdir -p $(BUILD)/pictures
+	DEF=$(RESULTS)/3_place.def PICTURE=$(BUILD)/pictures/place_$(FLOW_VARIANT).png \
+	  LIBS_TECH_LEF=$(LIBS_TECH_LEF) LIBS_CELL_LEF=$(LIBS_CELL_LEF) LIBS_EXTRA_LEF=$(LIBS_EXTRA_LEF) \
+	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
 # Everything that CI runs, in order
 ci:

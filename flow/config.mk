@@ -46,6 +46,6 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)test_port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_outputs.tcl
 export OR_SEED = 1

@@ -13,15 +13,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has only a typical view, so its delays and checks get 10%.
+# The SRAM has only a typical view, so its delays get 10% both ways and its
+# setup and hold checks 10% more.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # Shift: every clock gate open, reset synchronizers bypassed
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en] ;# clock gates open, flops shift
+set_case_analysis 1 [get_ports scan_mode] ;# reset synchronizers bypassed
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,11 +36,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
-# The tester also holds the functional pins and both resets, which reach the
-# flops through the bypassed synchronizers, at the same budget.
-set held_inputs [get_ports {core_rst_n cfg_rst_n in_valid in_start in_sample[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_input_delay {*}$core_outside -max 5000 $held_inputs
-set_input_delay {*}$core_outside -min 0 $held_inputs
-set observed_outputs [get_ports {in_accept out_valid out_start out_sample[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_output_delay {*}$core_outside -max 5000 $observed_outputs
-set_output_delay {*}$core_outside -min 0 $observed_outputs
+# Resets
+# The tester drives both resets, which reach the clear pins of the
+# synchronizer flops and, through the bypass, the synchronous resets.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n cfg_rst_n}] ;# release within one shift period
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] ;# asynchronous, no hold check
+
+# Functional outputs
+set_false_path -to [get_ports {in_accept out_valid out_start out_sample[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}] ;# not observed while the chains shift

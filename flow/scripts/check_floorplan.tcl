@@ -196,6 +196,52 @@ foreach bterm [$block getBTerms] {
 }
 pass "pin sides $sides"
 
+# Pin spans: in_* level with u_ct0 bank 0's write data, out_* with u_ct3
+# bank 1's read data, AXI under u_response
+proc span {pattern bus axis} {
+  set block [ord::get_db_block]
+  set values {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {$bus eq "" || [string match "${bus}\\\[*" [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend values [expr {$axis eq "y" ? [$box yMin] : [$box xMin]}] [expr {$axis eq "y" ? [$box yMax] : [$box xMax]}]
+      }
+    }
+    if {$bus eq ""} {
+      set box [$inst getBBox]
+      lappend values [$box xMin] [$box xMax]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+foreach {pattern macro bus axis} {
+  in_* u_ct0?u_bank0?u_ram wd_in y
+  out_* u_ct3?u_bank1?u_ram rd_out y
+  s_axi_* u_response?u_bank??u_ram "" x
+} {
+  lassign [span $macro $bus $axis] low high
+  set outside 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set position [expr {$axis eq "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    if {$position < $low || $position > $high} {
+      incr outside
+    }
+  }
+  if {$outside > 0} {
+    fail "$outside $pattern pins outside [format %.1f [um $low]] to [format %.1f [um $high]] um"
+  } else {
+    pass "$pattern pins within [format %.1f [um $low]] to [format %.1f [um $high]] um ($axis)"
+  }
+}
+
 # Layers: signals within M1 to M7, supply straps on M1, M2, M5, M8 and M9
 set config [open $::env(FLOW_CONFIG) r]
 set settings [read $config]
@@ -349,6 +395,25 @@ if {[llength $lengths] == 8} {
   } else {
     pass $text
   }
+}
+
+# scan_en reaches every SE pin through a buffer tree
+set largest 0
+set unbuffered 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  set largest [expr {max($largest, [llength [$net getITerms]])}]
+  if {[llength [$net getBTerms]] > 0} {
+    incr unbuffered
+  }
+}
+if {$largest > 64 || $unbuffered > 0} {
+  fail "scan_en tree: largest fan-out $largest, $unbuffered SE pins on the port net"
+} else {
+  pass "scan_en tree: largest fan-out $largest"
 }
 
 if {$failures > 0} {

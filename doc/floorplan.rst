@@ -1,0 +1,200 @@
+CDE engine floorplan
+====================
+
+The engine is laid out flat, with its ten SRAM macros in one row across the
+block and the logic in six columns between them and in a band along the south
+edge. The sample stream visits the four corner turns in series, so the macros
+stand in data-flow order and each unit sits in the column between the two
+macros that it joins. Every size below is worked out by the flow from the
+synthesized netlist, so the figures change with the RTL. Those given here are
+from the placed design at ROTATORS = 1 (see ``runs/``).
+
+Macro row
+---------
+
+From west to east the pairs are u_ct0, u_ct1, u_response, u_ct2 and u_ct3.
+The two banks of a pair stand back to back, bank 0 to the west and bank 1 to
+the east, so that each faces a logic column. The SRAM has all 92 signal pins on
+its west edge on M4 (read data in the lower third, write data in the middle,
+address, enables and clock at the top), so bank 0 is placed R0 and bank 1 is
+mirrored (MY). The row stands on the south band and reaches the top of the
+core, so no short rows are left above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Faces
+     - Holds
+     - Width (um)
+     - Utilization after placement
+   * - column 0 (west edge)
+     - u_ct0 bank 0
+     - u_frame (input port flops), u_ct0
+     - 6.6
+     - 56.9%
+   * - column 1
+     - u_ct0 bank 1, u_ct1 bank 0
+     - u_fft_col, u_twiddle
+     - 15.9
+     - 58.7%
+   * - column 2
+     - u_ct1 bank 1, u_response bank 0
+     - u_ct1, u_fft_row
+     - 13.6
+     - 57.7%
+   * - column 3
+     - u_response bank 1, u_ct2 bank 0
+     - u_response, u_ifft_row, u_twiddle_conj
+     - 18.4
+     - 59.2%
+   * - column 4
+     - u_ct2 bank 1, u_ct3 bank 0
+     - u_ct2, u_ifft_col
+     - 13.7
+     - 57.6%
+   * - column 5 (east edge)
+     - u_ct3 bank 1
+     - u_ct3, u_output (output port flops)
+     - 6.6
+     - 58.3%
+   * - south band
+     - all pairs
+     - u_regs, u_core_regs, reset synchronizers, clock gates, and what
+       each column can't hold, below it
+     - 34.6 high
+     - 59.3%
+
+Utilization here is the standard-cell area of a region over its area less
+macros and their keep-outs. No region constraint is used. The timing-driven
+placer keeps each unit between its macros because their pins face the column,
+and every region came out between 56 and 60%.
+
+Derived sizes
+-------------
+
+The flow sizes the outline in its first floorplan step from the cells of the
+netlist, counting each flop at the area of the scan flop that replaces it.
+
+#. Core area = macro area + cell area / 0.53. With 33,870 um2 of macros and
+   11,667 um2 of cells this is 55,883 um2.
+#. The core height is the macro height (166.6 um) plus the south band. The
+   band starts at 23 um and grows by one row at a time until the die is no
+   wider than 1.38 times its height. Here it reaches 34.56 um, which gives a
+   core of 278.15 x 201.42 um.
+#. The die adds a 1.08 um margin on each side: 280.31 x 203.58 um, an aspect
+   of 1.377.
+#. The width left beside the ten macros (74.9 um) is shared out among the six
+   columns. Each gets 6 um, and the rest goes in proportion to the cell area of
+   the units that it holds.
+
+Each macro has a 1 um keep-out, in which the rows are cut. The tap step skips
+row pieces under 14 um beside macros, which the edge columns are, so the taps
+are placed by script: every row piece is cut into equal spans of at most 50 um
+with a tap in the middle of each, so no cell is more than 25 um from a tap in
+its own row.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Place
+   * - in_valid, in_start, in_sample, in_accept
+     - west
+     - level with the write-data pins of u_ct0 bank 0
+   * - out_valid, out_start, out_sample
+     - east
+     - level with the read-data pins of u_ct3 bank 1
+   * - s_axi_*
+     - south
+     - under the u_response pair
+   * - core_clk, cfg_clk, core_rst_n, cfg_rst_n, scan_*
+     - south
+     - anywhere along the edge
+   * - none
+     - north
+     -
+
+Signal pins are on M4 (east and west) and M5 (south). Every input has a port
+buffer. scan_en and scan_mode get theirs by script, because the port buffering
+step skips inputs that are held by case analysis.
+
+Layers
+------
+
+Signals are routed on M2 to M7 and cross the macros on M5 to M7, above the
+macros' M1 to M4 obstructions. M8 and M9 carry only the power mesh.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, VDD and VSS pairs
+     - 0.12
+     - 5.4
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical straps, the block's supply pins
+     - 1.6
+     - 21.6
+
+The M2 rails join the M5 straps and the M5 straps join M8 through via stacks.
+The M5 straps also cross the macros and join their M4 supply rails. M8 and M9
+are joined with a cut pitch of 0.114 um, because the default via array breaks
+the deck's via spacing there. The flow checks after the grid is built that
+every supply shape of VDD and VSS is connected, and after placement that every
+cell's supply pins are.
+
+Integration note. The chip feeds the block's M9 straps from bumps, and the
+static drop budget (3% per rail) assumes feed points on a 100 um pitch on each
+rail. M9 is thin, so a bump's footprint on the straps matters; the block's own
+share of the drop will be given here once the routed design has been analysed.
+
+Clocking of the layout
+----------------------
+
+core_clk and cfg_clk enter on the south edge. Each data path unit has its own
+clock gate (u_gate_*) on core_clk, and u_gate_regs gates the configuration
+registers on cfg_clk. The response banks and their registers stay on the
+ungated branch. Until the clock tree is built, placement is timed with ideal
+clocks and the full setup uncertainty.
+
+Scan
+----
+
+The flops are replaced by scan flops (SDFH of the same drive) right after the
+floorplan, and stitched after the first global placement into 8 chains. The
+flops of each clock domain are ordered along a serpentine over 5.4 um bands,
+core_clk flops first, and the order is cut into 8 chains of equal length. The
+one chain that passes from core_clk to cfg_clk flops does so through a lockup
+latch (DLLx1) on the launching clock. The reset synchronizer flops have
+asynchronous clears and have no scan twin, so they stay out of the chains. The
+placer's repair builds the scan_en buffer tree (largest fan-out 48).
+
+Checks
+------
+
+``make check`` holds the placed design to this plan: outline and aspect,
+macro row, order and orientation, keep-outs, utilization per region (30 to
+75%), pin edges and spans, routing and supply layers, no SLVT cell, the 8
+chains traced from scan_in to scan_out with their balance within 10%, and the
+scan_en tree. ``make check-bad`` runs it on a copy with one bank turned the
+wrong way and expects it to fail.

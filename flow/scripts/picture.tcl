@@ -1,0 +1,14 @@
+# Layout picture from a DEF, drawn by OpenROAD
+#   openroad -exit picture.tcl   with DEF, PICTURE, LIBS_TECH_LEF, LIBS_CELL_LEF, LIBS_EXTRA_LEF and LIBS_MACRO_LEF set
+read_lef $::env(LIBS_TECH_LEF)
+read_lef $::env(LIBS_CELL_LEF)
+read_lef $::env(LIBS_EXTRA_LEF)
+read_lef $::env(LIBS_MACRO_LEF)
+read_def $::env(DEF)
+
+# Cells and pins over the macros, without the supply mesh
+set options {}
+foreach option {Nets/Power Nets/Ground} {
+  lappend options -display_option [list $option false]
+}
+save_image -resolution 0.4 {*}$options $::env(PICTURE)

@@ -1,0 +1,12 @@
+# Port buffers for scan_en and scan_mode, which port buffering skips because
+# they are held by case analysis in functional mode
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {scan_en scan_mode} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$core yMin] / double($dbu) + 1.0}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -location [list $x $y] \
+    -buffer_name ${port}_port -net_name ${port}_buffered
+}
