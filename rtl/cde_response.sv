@@ -151,17 +151,29 @@ module cde_response (
     access_rdata <= selected;
   end
 
-  // response value
-  logic signed [15:0] response_real;
-  logic signed [15:0] response_imag;
+  // response weights
+  // Three real products give X H: k1 = hr(xr + xi), k2 = xr(hi - hr) and
+  // k3 = xi(hr + hi), with the real part k1 - k3 and the imaginary part k1 + k2.
+  logic signed [15:0] weight_common;
+  logic signed [16:0] weight_real;
+  logic signed [16:0] weight_imag;
+  logic signed [15:0] stored_real;
+  logic signed [15:0] stored_imag;
+
+  always_comb begin
+    stored_real = selected[15:0];
+    stored_imag = selected[31:16];
+  end
 
   always_ff @(posedge clk) begin
-    response_real <= selected[15:0];
-    response_imag <= selected[31:16];
+    weight_common <= stored_real;
+    weight_real <= 17'(stored_imag) - 17'(stored_real);
+    weight_imag <= 17'(stored_real) + 17'(stored_imag);
   end
 
   // data and markers wait for H(k)
   logic [35:0] data_delay [DELAY];
+  logic signed [18:0] sample_sum;
   logic [DELAY-1:0] first_delay;
   logic [DELAY-1:0] live_delay;
 
@@ -170,6 +182,7 @@ module cde_response (
     for (int stage = 1; stage < DELAY; stage++) begin
       data_delay[stage] <= data_delay[stage-1];
     end
+    sample_sum <= 19'(signed'(data_delay[DELAY-2][17:0])) + 19'(signed'(data_delay[DELAY-2][35:18]));
   end
 
   always_ff @(posedge clk) begin
@@ -183,43 +196,43 @@ module cde_response (
     end
   end
 
-  // partial products, H split at bit 8
+  // partial products, weights split at bit 8
   logic signed [17:0] sample_real;
   logic signed [17:0] sample_imag;
-  logic signed [7:0] real_high;
+  logic signed [7:0] common_high;
+  logic signed [8:0] common_low;
+  logic signed [8:0] real_high;
   logic signed [8:0] real_low;
-  logic signed [7:0] imag_high;
+  logic signed [8:0] imag_high;
   logic signed [8:0] imag_low;
 
   always_comb begin
     sample_real = data_delay[DELAY-1][17:0];
     sample_imag = data_delay[DELAY-1][35:18];
-    real_high = response_real[15:8];
-    real_low = {1'b0, response_real[7:0]};
-    imag_high = response_imag[15:8];
-    imag_low = {1'b0, response_imag[7:0]};
+    common_high = weight_common[15:8];
+    common_low = {1'b0, weight_common[7:0]};
+    real_high = weight_real[16:8];
+    real_low = {1'b0, weight_real[7:0]};
+    imag_high = weight_imag[16:8];
+    imag_low = {1'b0, weight_imag[7:0]};
   end
 
-  logic signed [25:0] xr_hr_high;
-  logic signed [26:0] xr_hr_low;
-  logic signed [25:0] xi_hi_high;
-  logic signed [26:0] xi_hi_low;
-  logic signed [25:0] xr_hi_high;
-  logic signed [26:0] xr_hi_low;
-  logic signed [25:0] xi_hr_high;
-  logic signed [26:0] xi_hr_low;
+  logic signed [26:0] common_product_high;
+  logic signed [27:0] common_product_low;
+  logic signed [26:0] real_product_high;
+  logic signed [26:0] real_product_low;
+  logic signed [26:0] imag_product_high;
+  logic signed [26:0] imag_product_low;
   logic product_first;
   logic product_live;
 
   always_ff @(posedge clk) begin
-    xr_hr_high <= sample_real * real_high;
-    xr_hr_low <= sample_real * real_low;
-    xi_hi_high <= sample_imag * imag_high;
-    xi_hi_low <= sample_imag * imag_low;
-    xr_hi_high <= sample_real * imag_high;
-    xr_hi_low <= sample_real * imag_low;
-    xi_hr_high <= sample_imag * real_high;
-    xi_hr_low <= sample_imag * real_low;
+    common_product_high <= sample_sum * common_high;
+    common_product_low <= sample_sum * common_low;
+    real_product_high <= sample_real * real_high;
+    real_product_low <= sample_real * real_low;
+    imag_product_high <= sample_imag * imag_high;
+    imag_product_low <= sample_imag * imag_low;
   end
 
   always_ff @(posedge clk) begin
@@ -240,8 +253,8 @@ module cde_response (
   logic sum_live;
 
   always_ff @(posedge clk) begin
-    real_product <= (35'(xr_hr_high) <<< 8) - (35'(xi_hi_high) <<< 8) + 35'(xr_hr_low) - 35'(xi_hi_low);
-    imag_product <= (35'(xr_hi_high) <<< 8) + (35'(xi_hr_high) <<< 8) + 35'(xr_hi_low) + 35'(xi_hr_low);
+    real_product <= (35'(common_product_high) <<< 8) + 35'(common_product_low) - (35'(imag_product_high) <<< 8) - 35'(imag_product_low);
+    imag_product <= (35'(common_product_high) <<< 8) + 35'(common_product_low) + (35'(real_product_high) <<< 8) + 35'(real_product_low);
   end
 
   always_ff @(posedge clk) begin

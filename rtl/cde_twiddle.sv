@@ -2,8 +2,9 @@
 // counter started by in_first gives b and j of each sample, the exponent
 // b * bitrev6(j) selects a factor of W4096 from the eighth-wave table, and the
 // sample is rotated by it (CONJUGATE = 0) or by its conjugate (CONJUGATE = 1).
-// The 18 x 18 products are split on bit 9 of the coefficient, so the multiply
-// takes one stage for partial products and one for their sum.
+// The complex product takes three real multiplies, each split on bit 9 of its
+// weight, so the multiply takes one stage for partial products and one for
+// their sum.
 
 module cde_twiddle #(
   parameter bit CONJUGATE = 0
@@ -19,7 +20,7 @@ module cde_twiddle #(
   output logic sat
 );
 
-  localparam int DELAY = 5;
+  localparam int DELAY = 6;
 
   // stream capture
   logic capture_first;
@@ -108,11 +109,11 @@ module cde_twiddle #(
     base_swap <= fold_swap;
   end
 
-  // symmetry to the full circle
+  // factor C + jD on the full circle, D = -S forward and S conjugate
   logic signed [17:0] octant_cosine;
   logic signed [17:0] octant_sine;
-  logic signed [17:0] coefficient_cos;
-  logic signed [17:0] coefficient_sin;
+  logic signed [17:0] factor_real;
+  logic signed [17:0] factor_imag;
 
   always_comb begin
     octant_cosine = base_swap ? {2'b00, base_sine} : {1'b0, base_cosine};
@@ -122,26 +123,40 @@ module cde_twiddle #(
   always_ff @(posedge clk) begin
     case (base_quadrant)
       2'd0: begin
-        coefficient_cos <= octant_cosine;
-        coefficient_sin <= octant_sine;
+        factor_real <= octant_cosine;
+        factor_imag <= CONJUGATE ? octant_sine : -octant_sine;
       end
       2'd1: begin
-        coefficient_cos <= -octant_sine;
-        coefficient_sin <= octant_cosine;
+        factor_real <= -octant_sine;
+        factor_imag <= CONJUGATE ? octant_cosine : -octant_cosine;
       end
       2'd2: begin
-        coefficient_cos <= -octant_cosine;
-        coefficient_sin <= -octant_sine;
+        factor_real <= -octant_cosine;
+        factor_imag <= CONJUGATE ? -octant_sine : octant_sine;
       end
       default: begin
-        coefficient_cos <= octant_sine;
-        coefficient_sin <= -octant_cosine;
+        factor_real <= octant_sine;
+        factor_imag <= CONJUGATE ? -octant_cosine : octant_cosine;
       end
     endcase
   end
 
+  // Three real products give the complex one: k1 = C(a + b), k2 = a(D - C)
+  // and k3 = b(C + D), with aC - bD = k1 - k3 and aD + bC = k1 + k2. Both sums
+  // of C and D stay within 18 bits, because |C| + |D| is at most 92,682.
+  logic signed [17:0] weight_common;
+  logic signed [17:0] weight_real;
+  logic signed [17:0] weight_imag;
+
+  always_ff @(posedge clk) begin
+    weight_common <= factor_real;
+    weight_real <= factor_imag - factor_real;
+    weight_imag <= factor_real + factor_imag;
+  end
+
   // data and markers wait for the coefficient
   logic [35:0] data_delay [DELAY];
+  logic signed [18:0] sample_sum;
   logic [DELAY-1:0] first_delay;
   logic [DELAY-1:0] live_delay;
 
@@ -150,6 +165,7 @@ module cde_twiddle #(
     for (int stage = 1; stage < DELAY; stage++) begin
       data_delay[stage] <= data_delay[stage-1];
     end
+    sample_sum <= 19'(signed'(data_delay[DELAY-2][17:0])) + 19'(signed'(data_delay[DELAY-2][35:18]));
   end
 
   always_ff @(posedge clk) begin
@@ -163,43 +179,43 @@ module cde_twiddle #(
     end
   end
 
-  // partial products
+  // partial products, weights split at bit 9
   logic signed [17:0] sample_real;
   logic signed [17:0] sample_imag;
-  logic signed [8:0] cos_high;
-  logic signed [9:0] cos_low;
-  logic signed [8:0] sin_high;
-  logic signed [9:0] sin_low;
+  logic signed [8:0] common_high;
+  logic signed [9:0] common_low;
+  logic signed [8:0] real_high;
+  logic signed [9:0] real_low;
+  logic signed [8:0] imag_high;
+  logic signed [9:0] imag_low;
 
   always_comb begin
     sample_real = data_delay[DELAY-1][17:0];
     sample_imag = data_delay[DELAY-1][35:18];
-    cos_high = coefficient_cos[17:9];
-    cos_low = {1'b0, coefficient_cos[8:0]};
-    sin_high = coefficient_sin[17:9];
-    sin_low = {1'b0, coefficient_sin[8:0]};
+    common_high = weight_common[17:9];
+    common_low = {1'b0, weight_common[8:0]};
+    real_high = weight_real[17:9];
+    real_low = {1'b0, weight_real[8:0]};
+    imag_high = weight_imag[17:9];
+    imag_low = {1'b0, weight_imag[8:0]};
   end
 
-  logic signed [26:0] real_cos_high;
-  logic signed [27:0] real_cos_low;
-  logic signed [26:0] imag_sin_high;
-  logic signed [27:0] imag_sin_low;
-  logic signed [26:0] imag_cos_high;
-  logic signed [27:0] imag_cos_low;
-  logic signed [26:0] real_sin_high;
-  logic signed [27:0] real_sin_low;
+  logic signed [27:0] common_product_high;
+  logic signed [28:0] common_product_low;
+  logic signed [26:0] real_product_high;
+  logic signed [27:0] real_product_low;
+  logic signed [26:0] imag_product_high;
+  logic signed [27:0] imag_product_low;
   logic product_first;
   logic product_live;
 
   always_ff @(posedge clk) begin
-    real_cos_high <= sample_real * cos_high;
-    real_cos_low <= sample_real * cos_low;
-    imag_sin_high <= sample_imag * sin_high;
-    imag_sin_low <= sample_imag * sin_low;
-    imag_cos_high <= sample_imag * cos_high;
-    imag_cos_low <= sample_imag * cos_low;
-    real_sin_high <= sample_real * sin_high;
-    real_sin_low <= sample_real * sin_low;
+    common_product_high <= sample_sum * common_high;
+    common_product_low <= sample_sum * common_low;
+    real_product_high <= sample_real * real_high;
+    real_product_low <= sample_real * real_low;
+    imag_product_high <= sample_imag * imag_high;
+    imag_product_low <= sample_imag * imag_low;
   end
 
   always_ff @(posedge clk) begin
@@ -221,17 +237,9 @@ module cde_twiddle #(
   logic sum_first;
   logic sum_live;
 
-  if (CONJUGATE) begin : g_conjugate
-    always_ff @(posedge clk) begin
-      real_sum <= 21'(((37'(real_cos_high) <<< 9) - (37'(imag_sin_high) <<< 9) + 37'(real_cos_low) - 37'(imag_sin_low) + ROUNDING) >>> 16);
-      imag_sum <= 21'(((37'(imag_cos_high) <<< 9) + (37'(real_sin_high) <<< 9) + 37'(imag_cos_low) + 37'(real_sin_low) + ROUNDING) >>> 16);
-    end
-  end
-  else begin : g_forward
-    always_ff @(posedge clk) begin
-      real_sum <= 21'(((37'(real_cos_high) <<< 9) + (37'(imag_sin_high) <<< 9) + 37'(real_cos_low) + 37'(imag_sin_low) + ROUNDING) >>> 16);
-      imag_sum <= 21'(((37'(imag_cos_high) <<< 9) - (37'(real_sin_high) <<< 9) + 37'(imag_cos_low) - 37'(real_sin_low) + ROUNDING) >>> 16);
-    end
+  always_ff @(posedge clk) begin
+    real_sum <= 21'(((37'(common_product_high) <<< 9) + 37'(common_product_low) - (37'(imag_product_high) <<< 9) - 37'(imag_product_low) + ROUNDING) >>> 16);
+    imag_sum <= 21'(((37'(common_product_high) <<< 9) + 37'(common_product_low) + (37'(real_product_high) <<< 9) + 37'(real_product_low) + ROUNDING) >>> 16);
   end
 
   always_ff @(posedge clk) begin
