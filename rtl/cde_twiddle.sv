@@ -1,10 +1,9 @@
 // Four-step twiddle multiply between the column and row transforms. A position
-// counter started by in_first gives b and j of each sample, the exponent
-// b * bitrev6(j) selects a factor of W4096 from the eighth-wave table, and the
-// sample is rotated by it (CONJUGATE = 0) or by its conjugate (CONJUGATE = 1).
-// The complex product takes three real multiplies, each split on bit 9 of its
-// weight, so the multiply takes one stage for partial products and one for
-// their sum.
+// counter gives b and j of each sample, the exponent b * bitrev6(j) selects a
+// factor of W4096 from the eighth-wave table, and the sample is rotated by it
+// (CONJUGATE = 0) or by its conjugate (CONJUGATE = 1). The counter runs as many
+// samples ahead as the factor takes to compute, so the samples need no delay
+// line, and the complex product takes three real multiplies split on bit 9.
 
 module cde_twiddle #(
   parameter bit CONJUGATE = 0
@@ -20,7 +19,8 @@ module cde_twiddle #(
   output logic sat
 );
 
-  localparam int DELAY = 6;
+  localparam int LEAD = 5;
+  localparam logic [11:0] LEAD_POSITION = 12'(LEAD);
 
   // stream capture
   logic capture_first;
@@ -42,20 +42,29 @@ module cde_twiddle #(
     end
   end
 
-  // frame position
+  // position of the sample LEAD cycles ahead
+  // Until the first frame the counter holds LEAD, whose exponent is 0 like that
+  // of every position in row 0, so the first samples of a frame get the right
+  // factor although its start was not known in advance.
+  logic started;
   logic [11:0] position;
 
   always_ff @(posedge clk) begin
     if (!run) begin
-      position <= 12'd0;
+      started <= 1'b0;
+      position <= LEAD_POSITION;
     end
     else if (capture_first) begin
-      position <= 12'd0;
+      started <= 1'b1;
+      position <= LEAD_POSITION;
     end
-    else begin
+    else if (started) begin
       position <= position + 12'd1;
     end
   end
+
+  // frames follow each other every 4,096 cycles
+  assert property (@(posedge clk) !(run && capture_first && started && position != LEAD_POSITION - 12'd1));
 
   // exponent b * bitrev6(j)
   logic [5:0] column;
@@ -154,28 +163,25 @@ module cde_twiddle #(
     weight_imag <= factor_real + factor_imag;
   end
 
-  // data and markers wait for the coefficient
-  logic [35:0] data_delay [DELAY];
+  // sample stage
+  logic [35:0] sample;
   logic signed [18:0] sample_sum;
-  logic [DELAY-1:0] first_delay;
-  logic [DELAY-1:0] live_delay;
+  logic sample_first;
+  logic sample_live;
 
   always_ff @(posedge clk) begin
-    data_delay[0] <= capture_data;
-    for (int stage = 1; stage < DELAY; stage++) begin
-      data_delay[stage] <= data_delay[stage-1];
-    end
-    sample_sum <= 19'(signed'(data_delay[DELAY-2][17:0])) + 19'(signed'(data_delay[DELAY-2][35:18]));
+    sample <= capture_data;
+    sample_sum <= 19'(signed'(capture_data[17:0])) + 19'(signed'(capture_data[35:18]));
   end
 
   always_ff @(posedge clk) begin
     if (!run) begin
-      first_delay <= '0;
-      live_delay <= '0;
+      sample_first <= 1'b0;
+      sample_live <= 1'b0;
     end
     else begin
-      first_delay <= {first_delay[DELAY-2:0], capture_first};
-      live_delay <= {live_delay[DELAY-2:0], capture_live};
+      sample_first <= capture_first;
+      sample_live <= capture_live;
     end
   end
 
@@ -190,8 +196,8 @@ module cde_twiddle #(
   logic signed [9:0] imag_low;
 
   always_comb begin
-    sample_real = data_delay[DELAY-1][17:0];
-    sample_imag = data_delay[DELAY-1][35:18];
+    sample_real = sample[17:0];
+    sample_imag = sample[35:18];
     common_high = weight_common[17:9];
     common_low = {1'b0, weight_common[8:0]};
     real_high = weight_real[17:9];
@@ -224,8 +230,8 @@ module cde_twiddle #(
       product_live <= 1'b0;
     end
     else begin
-      product_first <= first_delay[DELAY-1];
-      product_live <= live_delay[DELAY-1];
+      product_first <= sample_first;
+      product_live <= sample_live;
     end
   end
 
