@@ -25,7 +25,7 @@ module cde_response (
   output logic [31:0] access_rdata
 );
 
-  localparam int DELAY = 5;
+  localparam int DELAY = 4;
 
   // stream capture
   logic capture_first;
@@ -48,26 +48,27 @@ module cde_response (
   end
 
   // frame position and bin
+  logic started;
+  logic [11:0] next_position;
+  logic reading;
   logic [11:0] position;
-  logic positioned;
   logic [11:0] bin;
+
+  always_comb begin
+    reading = started || capture_first;
+    position = capture_first ? 12'd0 : next_position;
+    bin = {<<{position}};
+  end
 
   always_ff @(posedge clk) begin
     if (!run) begin
-      position <= 12'd0;
-      positioned <= 1'b0;
-    end
-    else if (capture_first) begin
-      position <= 12'd0;
-      positioned <= 1'b1;
+      started <= 1'b0;
+      next_position <= 12'd0;
     end
     else begin
-      position <= position + 12'd1;
+      started <= reading;
+      next_position <= position + 12'd1;
     end
-  end
-
-  always_comb begin
-    bin = {<<{position}};
   end
 
   // bank control flops, shared by the stream and the access port
@@ -88,7 +89,7 @@ module cde_response (
       read_bank_pipe[0] <= access_bin[11];
     end
     else begin
-      bank_enable <= {positioned && bin[11], positioned && !bin[11]};
+      bank_enable <= {reading && bin[11], reading && !bin[11]};
       bank_write <= 2'b00;
       bank0_address <= bin[10:0];
       bank1_address <= bin[10:0];
