@@ -73,6 +73,9 @@ module cde_corner_turn (
     end
   end
 
+  // frames follow each other every 4,096 cycles
+  frame_period: assert property (@(posedge clk) !(run && capture_first && started && next_index != 12'd0));
+
   // read position, LEAD samples ahead of the write
   logic [11:0] read_index;
   logic read_wraps;
@@ -108,7 +111,7 @@ module cde_corner_turn (
   end
 
   // one access per bank and cycle
-  assert property (@(posedge clk) !(run && active && read_valid && read_bank == write_bank));
+  one_access_per_bank: assert property (@(posedge clk) !(run && active && read_valid && read_bank == write_bank));
 
   // bank control flops
   logic [1:0] bank_enable;

@@ -71,6 +71,9 @@ module cde_response (
     end
   end
 
+  // frames follow each other every 4,096 cycles
+  frame_period: assert property (@(posedge clk) !(run && capture_first && started && next_position != 12'd0));
+
   // bank control flops, shared by the stream and the access port
   logic [1:0] bank_enable;
   logic [1:0] bank_write;

@@ -64,7 +64,7 @@ module cde_twiddle #(
   end
 
   // frames follow each other every 4,096 cycles
-  assert property (@(posedge clk) !(run && capture_first && started && position != LEAD_POSITION - 12'd1));
+  frame_period: assert property (@(posedge clk) !(run && capture_first && started && position != LEAD_POSITION - 12'd1));
 
   // exponent b * bitrev6(j)
   logic [5:0] column;

@@ -35,10 +35,10 @@ if simulate lead1 "$build/cde_corner_turn_lead1.sv"; then
   echo "FAIL: the bank assertion stayed silent on a one-cycle schedule"
   exit 1
 fi
-if ! grep -q "Assertion failed" "$build/lead1.log"; then
+if ! grep -q "one_access_per_bank" "$build/lead1.log"; then
   echo "FAIL: the one-cycle schedule failed without the bank assertion"
   cat "$build/lead1.log"
   exit 1
 fi
-grep -m1 "Assertion failed" "$build/lead1.log"
+grep -m1 "one_access_per_bank" "$build/lead1.log"
 echo "PASS corner turn, and the bank assertion fires on a one-cycle schedule"
