@@ -147,62 +147,65 @@ module cde_fft64_tb;
     driving_done = 1'b1;
   end
 
-  // monitor: every value is the one present just before this edge
+  // Monitor of the values just before each edge. The first edge sees the
+  // flops' power-up state, so it is not checked.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     run_before <= run;
 
-    if (cycle > 0 && $isunknown({out_first, out_live, sat})) begin
-      errors++;
-      $error("cycle %0d: unknown control output, out_first %b out_live %b sat %b", cycle, out_first, out_live, sat);
-    end
-
-    if (!run_before && (out_first || out_live || sat)) begin
-      errors++;
-      $error("cycle %0d: out_first %b out_live %b sat %b one cycle after run was low", cycle, out_first, out_live, sat);
-    end
-
-    if (run && in_first) begin
-      first_times.push_back(cycle);
-      firsts_in++;
-    end
-    if (!run) begin
-      first_times.delete();
-    end
-
-    if (out_first) begin
-      firsts_out++;
-      if (first_times.size() == 0) begin
+    if (cycle > 0) begin
+      if ($isunknown({out_first, out_live, sat})) begin
         errors++;
-        $error("cycle %0d: out_first with no first marker in flight", cycle);
-      end else begin
-        int measured;
-        measured = cycle - first_times.pop_front();
-        if (latency < 0) begin
-          latency = measured;
-        end else if (measured != latency) begin
+        $error("cycle %0d: unknown control output, out_first %b out_live %b sat %b", cycle, out_first, out_live, sat);
+      end
+
+      if (!run_before && (out_first || out_live || sat)) begin
+        errors++;
+        $error("cycle %0d: out_first %b out_live %b sat %b one cycle after run was low", cycle, out_first, out_live, sat);
+      end
+
+      if (run && in_first) begin
+        first_times.push_back(cycle);
+        firsts_in++;
+      end
+      if (!run) begin
+        first_times.delete();
+      end
+
+      if (out_first) begin
+        firsts_out++;
+        if (first_times.size() == 0) begin
           errors++;
-          $error("cycle %0d: latency %0d, earlier %0d", cycle, measured, latency);
+          $error("cycle %0d: out_first with no first marker in flight", cycle);
+        end else begin
+          int measured;
+          measured = cycle - first_times.pop_front();
+          if (latency < 0) begin
+            latency = measured;
+          end else if (measured != latency) begin
+            errors++;
+            $error("cycle %0d: latency %0d, earlier %0d", cycle, measured, latency);
+          end
         end
       end
-    end
 
-    if (out_live) begin
-      if (output_index >= expected_count) begin
-        errors++;
-        $error("cycle %0d: live output beyond the %0d expected", cycle, expected_count);
-      end else if (out_data !== expected[output_index]) begin
-        errors++;
-        if (errors <= 20) begin
-          $error("cycle %0d: output %0d (row %0d, position %0d) is %09h, model %09h", cycle, output_index,
-                 output_index / POINTS, output_index % POINTS, out_data, expected[output_index]);
+      if (out_live) begin
+        if (output_index >= expected_count) begin
+          errors++;
+          $error("cycle %0d: live output beyond the %0d expected", cycle, expected_count);
+        end else if (out_data !== expected[output_index]) begin
+          errors++;
+          if (errors <= 20) begin
+            $error("cycle %0d: output %0d (row %0d, position %0d) is %09h, model %09h", cycle, output_index,
+                   output_index / POINTS, output_index % POINTS, out_data, expected[output_index]);
+          end
         end
+        output_index++;
       end
-      output_index++;
-    end
 
-    if (sat) begin
-      sat_cycles.push_back(cycle);
+      if (sat) begin
+        sat_cycles.push_back(cycle);
+      end
     end
   end
 
