@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/cde_engine.toml
 ROTATORS ?= 1
 BUILD := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -74,7 +75,8 @@ check: $(RESULTS)/3_place.odb
 	  || (grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log; exit 1)
 	grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log
 
-# The check must catch a bad floorplan: bank 1 of u_ct2 turned to face its pair
+# The checks must catch a bad floorplan (bank 1 of u_ct2 turned to face its
+# pair) and a constraint that matches nothing
 check-bad: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECK_DIR)
 	RESULTS=$(RESULTS) BAD_DB=$(abspath $(CHECK_DIR))/bad.odb \
@@ -83,6 +85,10 @@ check-bad: $(RESULTS)/3_place.odb
 	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -E "^FAIL" $(CHECK_DIR)/check_bad.log
+	if RESULTS=$(RESULTS) SDC=tests/cases/sdc_bad/unmatched.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_bad.log 2>&1; then \
+	  echo "report_place passed a constraint that matches nothing"; exit 1; fi
+	grep -E "^FAIL" $(CHECK_DIR)/report_bad.log
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(RESULTS)/3_place.odb
@@ -91,7 +97,7 @@ equiv: $(RESULTS)/3_place.odb
 
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/cde_engine.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 # Picture of the placed layout
 picture: $(RESULTS)/3_place.odb
@@ -102,7 +108,7 @@ picture: $(RESULTS)/3_place.odb
 
 # Everything that CI runs, in order
 ci:
-	signoff run signoff/cde_engine.toml --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) check-bad

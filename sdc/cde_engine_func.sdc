@@ -64,5 +64,9 @@ set_max_delay -ignore_clock_latency 2352 -from [get_ports cfg_rst_n] ;# release 
 set_false_path -hold -from [get_ports cfg_rst_n] ;# asynchronous, no hold check
 
 # Scan ports
-set_false_path -from [get_ports {scan_in[*]}] ;# chains carry data only in shift mode
-set_false_path -to [get_ports {scan_out[*]}] ;# chains carry data only in shift mode
+# The chains carry data only in shift mode, but the chain ends are functional
+# flops, so the scan pins keep half a period each way rather than go untimed.
+set_input_delay {*}$core_outside -max 588 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -36,11 +36,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
-# Resets
-# The tester drives both resets, which reach the clear pins of the
-# synchronizer flops and, through the bypass, the synchronous resets.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n cfg_rst_n}] ;# release within one shift period
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] ;# asynchronous, no hold check
-
-# Functional outputs
-set_false_path -to [get_ports {in_accept out_valid out_start out_sample[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}] ;# not observed while the chains shift
+# Functional pins and resets
+# The tester holds the functional inputs and both resets, which reach the
+# flops through the bypassed synchronizers, and observes the outputs, at the
+# same budget as the scan pins.
+set held_inputs [get_ports {core_rst_n cfg_rst_n in_valid in_start in_sample[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay {*}$core_outside -max 5000 $held_inputs
+set_input_delay {*}$core_outside -min 0 $held_inputs
+set observed_outputs [get_ports {in_accept out_valid out_start out_sample[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay {*}$core_outside -max 5000 $observed_outputs
+set_output_delay {*}$core_outside -min 0 $observed_outputs

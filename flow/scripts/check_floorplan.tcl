@@ -1,5 +1,4 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets
-#   laypnr -exit check_floorplan.tcl   with RESULTS, FLOW_CONFIG and CHECK_DB in the environment
 
 set failures 0
 proc fail {message} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Derives the RVT and LVT library set from the installed ASAP7 platform.
+# RVT and LVT library set, derived from the installed ASAP7 platform
 #   tclsh flow/scripts/derive_libs.tcl PLATFORM_DIR OUT_DIR
 
 if {[llength $argv] != 2} {

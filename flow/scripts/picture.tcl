@@ -1,5 +1,5 @@
 # Layout picture from a DEF, drawn by OpenROAD
-#   openroad -exit picture.tcl   with DEF, PICTURE, LIBS_TECH_LEF, LIBS_CELL_LEF, LIBS_EXTRA_LEF and LIBS_MACRO_LEF set
+
 read_lef $::env(LIBS_TECH_LEF)
 read_lef $::env(LIBS_CELL_LEF)
 read_lef $::env(LIBS_EXTRA_LEF)

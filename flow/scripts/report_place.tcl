@@ -1,7 +1,4 @@
 # Placed design against its constraints at the slow corner
-#   laypnr -exit report_place.tcl   with RESULTS, SDC, LIBS_SS and LIBS_MACRO in the environment
-# Fails on a constraint that matches nothing, an unconstrained endpoint, an
-# illegal macro or a supply pin off the grid.
 
 set failures 0
 proc fail {message} {
@@ -15,18 +12,17 @@ foreach lib [concat $::env(LIBS_SS) $::env(LIBS_MACRO)] {
 }
 read_db $::env(RESULTS)/3_place.odb
 
-# Every object query in the constraints must match something
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename ::sta::$query ::sta::${query}_as_given
-  proc ::sta::$query {args} [string map [list QUERY $query] {
-    set found [::sta::QUERY_as_given {*}$args]
-    if {[llength $found] == 0} {
-      fail "QUERY $args matches nothing"
-    }
-    return $found
-  }]
+# Constraints: any warning while reading them, such as a name that matches
+# nothing, fails the run
+with_output_to_variable sdc_messages {
+  read_sdc $::env(SDC)
 }
-read_sdc $::env(SDC)
+puts $sdc_messages
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line]} {
+    fail "constraints: $line"
+  }
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
