@@ -1,7 +1,8 @@
 // General rotator by W64^e (or W64^-e when CONJUGATE), e set by the position in the row.
 // The exponent follows the factor of forward stage STAGE, and the coefficient comes
-// from a nine-entry table of the first eighth of a turn and its symmetries. The
-// four real products take one cycle, and their exact sums are rounded and
+// from a nine-entry table of the first eighth of a turn and its symmetries. We
+// form aC + bS as C (a + b) - b (C - S), and bC - aS as C (a + b) - a (C + S),
+// so three real products take one cycle, and their exact sums are rounded and
 // clamped in the next.
 
 module cde_rotator #(
@@ -46,29 +47,51 @@ module cde_rotator #(
     assign exponent = {4'(position[1:0] * {position[2], position[3]}), 2'b00};
   end
 
-  // stage 1: operands and coefficient
+  // stage 1: operands and coefficients
+  logic signed [17:0] in_real;
+  logic signed [17:0] in_imaginary;
+  logic signed [17:0] table_cosine;
+  logic signed [17:0] table_sine;
   logic signed [17:0] a;
   logic signed [17:0] b;
+  logic signed [18:0] a_plus_b;
   logic signed [17:0] cosine;
-  logic signed [17:0] sine;
+  logic signed [17:0] cosine_minus_sine;
+  logic signed [17:0] cosine_plus_sine;
 
+  assign in_real = in_data[17:0];
+  assign in_imaginary = in_data[35:18];
+  assign {table_cosine, table_sine} = coefficient(exponent);
+
+  // |C| + |S| is at most 92,682, so C - S and C + S fit 18 bits
   always_ff @(posedge clk) begin
-    a <= in_data[17:0];
-    b <= in_data[35:18];
-    {cosine, sine} <= coefficient(exponent);
+    a <= in_real;
+    b <= in_imaginary;
+    a_plus_b <= 19'(in_real) + 19'(in_imaginary);
+    cosine <= table_cosine;
+    cosine_minus_sine <= table_cosine - table_sine;
+    cosine_plus_sine <= table_cosine + table_sine;
   end
 
-  // stage 2: the four real products
-  logic signed [35:0] a_cosine;
-  logic signed [35:0] b_sine;
-  logic signed [35:0] b_cosine;
-  logic signed [35:0] a_sine;
+  // stage 2: three real products, C (a + b) shared by both parts
+  logic signed [35:0] shared;
+  logic signed [35:0] real_term;
+  logic signed [35:0] imaginary_term;
 
   always_ff @(posedge clk) begin
-    a_cosine <= a * cosine;
-    b_sine <= b * sine;
-    b_cosine <= b * cosine;
-    a_sine <= a * sine;
+    shared <= cosine * a_plus_b;
+  end
+
+  if (CONJUGATE) begin : g_conjugate
+    always_ff @(posedge clk) begin
+      real_term <= b * cosine_plus_sine;
+      imaginary_term <= a * cosine_minus_sine;
+    end
+  end else begin : g_forward
+    always_ff @(posedge clk) begin
+      real_term <= b * cosine_minus_sine;
+      imaginary_term <= a * cosine_plus_sine;
+    end
   end
 
   // stage 3: exact sums, rounded at bit 16 and clamped to 18 bits
@@ -76,13 +99,8 @@ module cde_rotator #(
   logic [17:0] result [2];
   logic [1:0] clamped;
 
-  if (CONJUGATE) begin : g_conjugate
-    assign rounded[0] = 20'((a_cosine - b_sine + 36'sd32768) >>> 16);
-    assign rounded[1] = 20'((b_cosine + a_sine + 36'sd32768) >>> 16);
-  end else begin : g_forward
-    assign rounded[0] = 20'((a_cosine + b_sine + 36'sd32768) >>> 16);
-    assign rounded[1] = 20'((b_cosine - a_sine + 36'sd32768) >>> 16);
-  end
+  assign rounded[0] = 20'((shared - real_term + 36'sd32768) >>> 16);
+  assign rounded[1] = 20'((shared - imaginary_term + 36'sd32768) >>> 16);
 
   for (genvar c = 0; c < 2; c++) begin : g_clamp
     assign clamped[c] = (rounded[c][19:17] != 3'b000) && (rounded[c][19:17] != 3'b111);

@@ -1,6 +1,6 @@
 #!/bin/sh
 # 64-point FFT unit test in all four configurations, then the same bench on a
-# copy of the rotator with the sign of one product flipped, which must fail.
+# copy of the rotator with the sign of the sine flipped in one product, which must fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -36,7 +36,7 @@ for inverse in 0 1; do
   done
 done
 
-sed 's/assign rounded\[0\] = 20'"'"'((a_cosine + b_sine/assign rounded[0] = 20'"'"'((a_cosine - b_sine/' \
+sed 's/real_term <= b \* cosine_minus_sine;/real_term <= b * cosine_plus_sine;/' \
   "$root/rtl/cde_rotator.sv" > "$build/cde_rotator_flipped.sv"
 if cmp -s "$root/rtl/cde_rotator.sv" "$build/cde_rotator_flipped.sv"; then
   echo "FAIL: the flipped rotator could not be made"
