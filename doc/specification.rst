@@ -137,8 +137,9 @@ Butterfly and stage scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A radix-2 butterfly takes u and v and gives u + v and u - v, computed per
-component on 19 bits. If the stage's SCALE bit is 1 each result becomes half(r),
-which always fits 18 bits. If it is 0 each result becomes sat18(r).
+component on 19 bits. If the stage's SCALE bit is 1 each result becomes
+sat18(half(r)), and if it is 0, sat18(r). The clamp after halving is needed only
+for u - v with u = 2^17 - 1 and v = -2^17, whose half is 2^17.
 
 Rotation factors
 ~~~~~~~~~~~~~~~~

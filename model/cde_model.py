@@ -150,14 +150,13 @@ def butterfly(re, im, span, halve):
     count = 0
     for columns, part_re, part_im in ((top, sum_re, sum_im), (bottom, diff_re, diff_im)):
         if halve:
-            out_re[:, columns] = half(part_re)
-            out_im[:, columns] = half(part_im)
-        else:
-            part_re, count_re = sat18(part_re)
-            part_im, count_im = sat18(part_im)
-            out_re[:, columns] = part_re
-            out_im[:, columns] = part_im
-            count += count_re + count_im
+            part_re = half(part_re)
+            part_im = half(part_im)
+        part_re, count_re = sat18(part_re)
+        part_im, count_im = sat18(part_im)
+        out_re[:, columns] = part_re
+        out_im[:, columns] = part_im
+        count += count_re + count_im
     return out_re, out_im, count
 
 
