@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
-.PHONY: libs synth floorplan place check check-bad equiv early picture ci clean
+.PHONY: libs synth floorplan place check check-bad equiv early congestion picture ci clean
 
 # Libraries
 libs: $(LIBS_MK)
@@ -98,6 +98,14 @@ equiv: $(RESULTS)/3_place.odb
 # Sign-off's early checks on the placed DEF
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+# Trial global route of the placed design, for congestion
+congestion: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECK_DIR)
+	RESULTS=$(RESULTS) CHECK_DIR=$(abspath $(CHECK_DIR)) LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/trial_route.tcl > $(CHECK_DIR)/trial_route.log 2>&1 \
+	  || (tail -20 $(CHECK_DIR)/trial_route.log; exit 1)
+	grep -A9 "^Layer .*Resource" $(CHECK_DIR)/trial_route.log
 
 # Picture of the placed layout
 picture: $(RESULTS)/3_place.odb
