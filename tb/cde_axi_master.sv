@@ -365,9 +365,32 @@ module cde_axi_master (
       fail("the read was answered before the write presented with it");
   endtask
 
+  // A read, and a write presented once the read's address is taken
+  task automatic do_read_then_write(input logic [15:0] read_address, input logic [15:0] write_address,
+                                    input logic [31:0] data, output int read_status,
+                                    output logic [31:0] read_data, output int write_status);
+    int status;
+
+    read_data = 0;
+    write_status = TIMED_OUT;
+    do_read_request(read_address, read_status);
+    if (read_status == 0) begin
+      fork
+        do_read_response(read_data, read_status);
+        begin
+          do_write_request(write_address, data, 4'hF, 0, 0, status);
+          if (status == 0)
+            do_write_response(status);
+          write_status = status;
+        end
+      join
+    end
+  endtask
+
   // Transfers run one at a time in a single process, so that the tasks above
   // are expanded once and callers only queue a command and wait for it.
-  typedef enum int {WRITE, READ, WRITE_REQUEST, WRITE_RESPONSE, WRITE_AND_READ} command_kind_t;
+  typedef enum int {WRITE, READ, WRITE_REQUEST, WRITE_RESPONSE, WRITE_AND_READ, READ_THEN_WRITE}
+    command_kind_t;
 
   typedef struct {
     command_kind_t kind;
@@ -407,6 +430,8 @@ module cde_axi_master (
         WRITE_REQUEST: do_write_request(command.address, command.data, command.strobe,
                                         command.aw_delay, command.w_delay, result_status);
         WRITE_RESPONSE: do_write_response(result_status);
+        READ_THEN_WRITE: do_read_then_write(command.read_address, command.address, command.data,
+                                            result_read_status, result_data, result_status);
         default: do_write_and_read(command.address, command.data, command.strobe,
                                    command.read_address, result_status, result_data,
                                    result_read_status);
@@ -463,6 +488,15 @@ module cde_axi_master (
     write_status = result_status;
     read_data = result_data;
     read_status = result_read_status;
+  endtask
+
+  task automatic read_then_write(input logic [15:0] read_address, input logic [15:0] write_address,
+                                 input logic [31:0] data, output int read_status,
+                                 output logic [31:0] read_data, output int write_status);
+    run(READ_THEN_WRITE, write_address, data, 4'hF, 0, 0, read_address);
+    read_status = result_read_status;
+    read_data = result_data;
+    write_status = result_status;
   endtask
 
 endmodule

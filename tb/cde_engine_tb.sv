@@ -731,14 +731,15 @@ module cde_engine_tb;
     cfg_rst_n = 1;
   endtask
 
-  // Output of the single-saturation block: a DC input (I = 31) reaches only
-  // bin 0, saturates exactly once at the last row FFT stage, and comes back
-  // as a constant set by H(0) and a response shift of 20.
-  function automatic logic [9:0] output_component(logic [15:0] coefficient);
+  // Output of the DC blocks at SCALE 0x3F and a response shift of 20. A DC
+  // input reaches only bin 0, where the unscaled row FFT takes it to a limit
+  // of 18 bits (spectrum), and comes back as a constant set by H(0). I = 31
+  // saturates exactly once, at the last row stage.
+  function automatic logic [9:0] output_component(logic [15:0] coefficient, longint spectrum);
     longint product;
     longint value;
 
-    product = 64'sd131071 * longint'($signed(coefficient));
+    product = spectrum * longint'($signed(coefficient));
     value = (product + (64'sd1 <<< 19)) >>> 20;
     value = (value + 64'sd64) >>> 7;
     if (value > 511)
@@ -877,10 +878,11 @@ module cde_engine_tb;
     check_register(RESPONSE + 16'(4 * 8), response_words[8][31:0]);
     check_status(1);
 
-    // traffic cut by a core reset in the sixth block
+    // traffic cut by a core reset near the end of the sixth block, where the
+    // input corner turn has just begun to read that block
     for (int b = 0; b < 5; b++)
       queue_block(b, 1, cycle + 10, b == 1 ? 2000 : -1);
-    queue_block(5, 1, 0, -1, 1500);
+    queue_block(5, 1, 0, -1, FRAME - 58);
     wait_started(4, 100);
     check_status(0);
     write_register(RESPONSE + 16'(4 * 9), ~response_words[9][31:0], 4'hF, SLVERR);
@@ -911,6 +913,8 @@ module cde_engine_tb;
 
   task automatic run_cfg_reset();
     logic [31:0] changed;
+    logic [31:0] data;
+    int status;
 
     load_case("cfgreset");
     load_response();
@@ -956,6 +960,21 @@ module cde_engine_tb;
       u_axi.tick();
     while (cfg_history != 3'b011);
     check_register(RESPONSE + 16'(4 * 9), changed);
+
+    // cfg reset while a write waits for its response, which must never come
+    u_axi.write_request(RESPONSE + 16'(4 * 9), ~changed, 4'hF, 0, 0, status);
+    #(period_ns / 4.0);
+    cfg_rst_n = 0;
+    repeat (4)
+      u_axi.tick();
+    drive_cfg_reset(1);
+    do
+      u_axi.tick();
+    while (cfg_history != 3'b011);
+    u_axi.read(RESPONSE + 16'(4 * 9), data, status);
+    if (status != OKAY || data != changed && data != ~changed)
+      fail($sformatf("a write cut by the cfg reset left %h (%s), expected %h or %h", data,
+                     response_name(status), changed, ~changed));
     write_register(RESPONSE + 16'(4 * 9), response_words[9][31:0], 4'hF, OKAY);
     check_registers();
     configure(case_overlap, case_scale, case_shift);
@@ -1030,7 +1049,8 @@ module cde_engine_tb;
     // one saturation event per block, at both phases of cfg_clk
     configure(case_overlap, 32'h0000_003F, 32'd20);
     value = {10'd0, 10'd31};
-    result = {output_component(response_words[0][31:16]), output_component(response_words[0][15:0])};
+    result = {output_component(response_words[0][31:16], 131071),
+              output_component(response_words[0][15:0], 131071)};
     for (int phase = 0; phase < 2; phase++) begin
       u_axi.tick();
       accepted_before = accepted_count;
@@ -1043,6 +1063,17 @@ module cde_engine_tb;
       clear_sticky(STATUS_SAT);
       check_status(1);
     end
+
+    // saturation towards the negative limit, at every row stage from the second
+    value = {10'd0, 10'(-300)};
+    result = {output_component(response_words[0][31:16], -131072),
+              output_component(response_words[0][15:0], -131072)};
+    queue_constant(value, result, -1, cycle + 2);
+    wait_stream();
+    wait_idle();
+    sticky_sat = 1;
+    check_status(1);
+    clear_sticky(STATUS_SAT);
 
     // one gap per block, at both phases
     queue_constant(20'h0, 20'h0, 10, cycle + 2);
@@ -1089,7 +1120,10 @@ module cde_engine_tb;
     logic [15:0] outside [0:10];
     logic [3:0] partial [0:4];
     logic [31:0] value;
+    logic [31:0] data;
     int status;
+    int read_status;
+    int write_status;
 
     load_case("workload");
 
@@ -1183,6 +1217,16 @@ module cde_engine_tb;
     check_together(CTRL, 32'h1, OKAY, CTRL, 32'h1);
     set_enable(0);
     check_response(100, 100, 1);
+
+    // a write presented while a response read waits for the core domain
+    value = ~response_words[201][31:0];
+    u_axi.read_then_write(RESPONSE + 16'(4 * 200), RESPONSE + 16'(4 * 201), value, read_status, data,
+                          write_status);
+    judge_read(RESPONSE + 16'(4 * 200), data, read_status, response_words[200][31:0], 32'hFFFF_FFFF, OKAY);
+    judge_write(RESPONSE + 16'(4 * 201), value, 4'hF, write_status, OKAY);
+    check_register(RESPONSE + 16'(4 * 200), response_words[200][31:0]);
+    check_register(RESPONSE + 16'(4 * 201), value);
+    write_register(RESPONSE + 16'(4 * 201), response_words[201][31:0], 4'hF, OKAY);
 
     // held responses and channels presented apart
     u_axi.bready_delay = 5;
