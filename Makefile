@@ -24,12 +24,14 @@ CHECK_DIR := $(BUILD)/check/$(FLOW_VARIANT)
 # flops and the half-size cells that the platform keeps out for congestion
 DONT_USE := *_SL *_ASAP7_75t_SL DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*
 
+REPORT = RESULTS=$(RESULTS) SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)"
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
-.PHONY: libs synth floorplan place check check-bad equiv early congestion picture ci clean
+.PHONY: libs synth floorplan place cts check check-bad equiv early congestion picture ci clean
 
 # Libraries
 libs: $(LIBS_MK)
@@ -63,9 +65,16 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pin
     flow/test_port_buffers.tcl flow/place_outputs.tcl
 	$(ORFS) do-place
 	mkdir -p $(CHECK_DIR)
-	RESULTS=$(RESULTS) SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
-	  $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_place.log 2>&1 \
+	$(REPORT) STAGE=3_place $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_place.log 2>&1 \
 	  || (tail -30 $(CHECK_DIR)/report_place.log; exit 1)
+
+# Clock tree: SRAM clocks on the register tree, repair after the tree
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) do-cts
+	mkdir -p $(CHECK_DIR)
+	$(REPORT) STAGE=4_cts $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_cts.log 2>&1 \
+	  || (tail -30 $(CHECK_DIR)/report_cts.log; exit 1)
 
 # Floorplan and scan targets on the placed design
 check: $(RESULTS)/3_place.odb
@@ -85,7 +94,7 @@ check-bad: $(RESULTS)/3_place.odb
 	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -E "^FAIL" $(CHECK_DIR)/check_bad.log
-	if RESULTS=$(RESULTS) SDC=tests/cases/sdc_bad/unmatched.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	if $(REPORT) STAGE=3_place SDC=tests/cases/sdc_bad/unmatched.sdc \
 	  $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_bad.log 2>&1; then \
 	  echo "report_place passed a constraint that matches nothing"; exit 1; fi
 	grep -E "^FAIL" $(CHECK_DIR)/report_bad.log

@@ -48,4 +48,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)test_port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_outputs.tcl
+
+# Clock tree
+export PROJECT_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 5
 export OR_SEED = 1

@@ -1,4 +1,4 @@
-# Placed design against its constraints at the slow corner
+# Placed design against its constraints, setup at the slow corner and hold at the fast one
 
 set failures 0
 proc fail {message} {
@@ -7,19 +7,32 @@ proc fail {message} {
   incr failures
 }
 
+# Slow corner for setup, fast corner for hold; the SRAM has its typical view in both
+define_corners slow fast
 foreach lib [concat $::env(LIBS_SS) $::env(LIBS_MACRO)] {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
-read_db $::env(RESULTS)/3_place.odb
+foreach lib [concat $::env(LIBS_FF) $::env(LIBS_MACRO)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS)/$::env(STAGE).odb
+
+# After the tree, clocks are propagated and port delays count from the mean
+# arrival at the registers.
+if {$::env(STAGE) ne "3_place"} {
+  set ::clock_tree_built 1
+}
 
 # Constraints: any warning while reading them, such as a name that matches
-# nothing, fails the run
+# nothing, fails the run. STA-1122 is left out: after the tree, reading the
+# constraints times the design, and the kit's fast view of XOR2 and XNOR2
+# lacks an arc that its slow view has.
 with_output_to_variable sdc_messages {
   read_sdc $::env(SDC)
 }
 puts $sdc_messages
 foreach line [split $sdc_messages "\n"] {
-  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line]} {
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line] && ![regexp {STA-1122} $line]} {
     fail "constraints: $line"
   }
 }
@@ -80,13 +93,17 @@ foreach inst [$block getInsts] {
 
 # Timing
 report_units
-puts "Placed timing, slow corner"
+puts "Timing after $::env(STAGE)"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {fanout cap slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$::env(STAGE) ne "3_place"} {
+  report_clock_skew -digits 1
+  report_clock_min_period
+}
 
 set count 0
 set taps 0
