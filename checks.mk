@@ -1,0 +1,128 @@
+# Checks of our own beside sign-off: scan shift, four-state reset, Vt mix, clock tree, placed size
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(CHECKS)/cells/asap7_rvt.v $(CHECKS)/cells/asap7_lvt.v
+SRAM_MODEL := rtl/models/fakeram7_2048x39.v
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+STITCH_LOG := $(LOGS)/3_1_place_gp_skip_io.log
+CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LIBS_MACRO_LEF)
+LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
+MODEL_DEFAULTS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import cde_model as m; print("+scale=%06X +shift=%X" % (m.SCALE_DEFAULT, m.SHIFT_DEFAULT))')
+
+.PHONY: checks checks-bad scan-sim xcheck vt-mix clock-report place-summary
+
+checks: scan-sim xcheck vt-mix clock-report place-summary
+
+# Cell models: the kit ships RVT only, and LVT cells differ in name alone
+$(CHECKS)/cells/asap7_rvt.v:
+	mkdir -p $(@D)
+	cat $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v > $@
+$(CHECKS)/cells/asap7_lvt.v: $(CHECKS)/cells/asap7_rvt.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# Scan shift through every chain of the stitched netlist. The chain trace and
+# the simulation both run, and either failing fails the target.
+# scan_sim NETLIST LABEL
+define scan_sim
+	mkdir -p $(CHECKS)/scan
+	status=0; \
+	python3 signoff/scripts/scan_chains.py $(1) --stitch-log $(STITCH_LOG) --table $(CHECKS)/scan/$(2).hex \
+	  > $(CHECKS)/scan/$(2)_trace.log 2>&1 || status=1; \
+	cat $(CHECKS)/scan/$(2)_trace.log; \
+	$(call SIM_NETLIST_RUN,tb_scan_shift) $(CELL_MODELS) $(SRAM_MODEL) $(1) tests/scan/tb_scan_shift.sv \
+	  +chains=$(CHECKS)/scan/$(2).hex > $(CHECKS)/scan/$(2)_sim.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|scan shift)" $(CHECKS)/scan/$(2)_sim.log; \
+	grep -q "^PASS scan shift" $(CHECKS)/scan/$(2)_sim.log || status=1; \
+	exit $$status
+endef
+
+SCAN_LABEL ?= chains
+
+scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
+	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_LABEL))
+
+# Four-state reset check on the RTL, the synthesized and the placed netlist.
+# The RTL runs with a clock gate model that passes no edge on an unknown enable.
+# xcheck_run LABEL TOP_FILES
+define xcheck_run
+	mkdir -p $(XCHECK_DIR)
+	status=0; \
+	$(call SIM_RUN,tb_xcheck) $(2) tests/xcheck/tb_xcheck.sv $(MODEL_DEFAULTS) > $(XCHECK_DIR)/$(1).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(XCHECK_DIR)/$(1).log | head -5 | sed 's/^/$(1): /'; \
+	grep -q "^PASS xcheck" $(XCHECK_DIR)/$(1).log || status=1; \
+	exit $$status
+endef
+
+XCHECK_DIR ?= $(CHECKS)/xcheck
+
+XCHECK_RTL = tests/xcheck/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(RTL_FILES)
+
+xcheck: $(CELL_MODELS)
+	$(call xcheck_run,rtl,$(XCHECK_RTL))
+	$(call xcheck_run,synthesized,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(NETLIST))
+	$(call xcheck_run,placed,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(RESULTS)/3_place.v)
+
+# Vt mix of the synthesized netlist and of every layout database from placement on
+vt-mix:
+	mkdir -p $(CHECKS)/vt
+	for db in $(RESULTS)/3_place.odb $(LATER_DBS); do \
+	  CHECK_DB=$$db MASTERS_OUT=$(CHECKS)/vt/$$(basename $$db .odb).txt $(LAYOUT_BATCH) signoff/scripts/cell_masters.tcl \
+	    > $(CHECKS)/vt/$$(basename $$db .odb).log 2>&1 || { tail -5 $(CHECKS)/vt/$$(basename $$db .odb).log; exit 1; }; \
+	done
+	python3 signoff/scripts/vt_mix.py synthesis=$(NETLIST) \
+	  $(foreach db,$(RESULTS)/3_place.odb $(LATER_DBS),$(basename $(notdir $(db)))=$(CHECKS)/vt/$(basename $(notdir $(db))).txt) \
+	  --lef $(CELL_LEFS) --macro fakeram7_2048x39 --output $(CHECKS)/vt_mix.rst
+
+# Insertion delay, skew and SRAM clock arrival after the clock tree
+clock-report:
+	mkdir -p $(CHECKS)
+	@if [ ! -f $(RESULTS)/4_cts.odb ]; then \
+	  echo "FAIL clock report: the clock tree was not run ($(RESULTS)/4_cts.odb is missing)" | tee $(CHECKS)/clock_report.txt; \
+	  exit 1; fi
+	status=0; \
+	CHECK_DB=$(RESULTS)/4_cts.odb CHECK_SDC=$(RESULTS)/4_cts.sdc LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" \
+	  LIBS_MACRO="$(LIBS_MACRO)" $(LAYOUT_BATCH) signoff/scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
+	sed -n '/^Clock report/,$$p' $(CHECKS)/clock_report.log > $(CHECKS)/clock_report.txt; \
+	cat $(CHECKS)/clock_report.txt; \
+	grep -q "^clock_report: slow and fast" $(CHECKS)/clock_report.txt || status=1; \
+	exit $$status
+
+# Placed instances against the size target, and utilization by region
+place-summary: $(CHECK_DIR)/report_place.log $(CHECK_DIR)/check_floorplan.log
+	python3 signoff/scripts/place_summary.py --report $(CHECK_DIR)/report_place.log \
+	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/place_summary.txt
+
+# Every check above must fail on a broken input
+checks-bad: $(SCAN_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS)/bad
+	for kind in swap cut; do \
+	  python3 tests/scan/make_bad_netlist.py $$kind $(SCAN_NETLIST) $(CHECKS)/bad/scan_$$kind.v || exit 1; \
+	  if $(MAKE) -s --no-print-directory scan-sim SCAN_NETLIST=$(CHECKS)/bad/scan_$$kind.v SCAN_LABEL=bad_$$kind \
+	    > $(CHECKS)/bad/scan_$$kind.log 2>&1; then \
+	    echo "scan-sim passed a netlist with scan chains broken ($$kind)"; exit 1; fi; \
+	  echo "scan-sim, $$kind:"; grep "FAIL" $(CHECKS)/bad/scan_$$kind.log | sed 's/^/  /'; \
+	done
+	sed '/u_gate_output (/,/);/ s/\.hold        (core_in_reset)/.hold        (1'"'"'b0)/' rtl/cde_engine.sv > $(CHECKS)/bad/cde_engine.sv
+	! cmp -s rtl/cde_engine.sv $(CHECKS)/bad/cde_engine.sv
+	if $(MAKE) -s --no-print-directory xcheck XCHECK_DIR=$(CHECKS)/bad/xcheck XCHECK_RTL="$(subst rtl/cde_engine.sv,$(CHECKS)/bad/cde_engine.sv,$(XCHECK_RTL))" \
+	  > $(CHECKS)/bad/xcheck.log 2>&1; then \
+	  echo "xcheck passed the RTL with u_gate_output closed in reset"; exit 1; fi
+	echo "xcheck, u_gate_output closed in reset:"; grep -m4 "FAIL" $(CHECKS)/bad/xcheck.log | sed 's/^/  /'
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_SL /' $(NETLIST) > $(CHECKS)/bad/slvt.v
+	! cmp -s $(NETLIST) $(CHECKS)/bad/slvt.v
+	if python3 signoff/scripts/vt_mix.py synthesis=$(CHECKS)/bad/slvt.v --lef $(CELL_LEFS) --macro fakeram7_2048x39 \
+	  --output $(CHECKS)/bad/vt_mix.rst > $(CHECKS)/bad/vt_mix.log 2>&1; then \
+	  echo "vt-mix passed a netlist with an SLVT cell"; exit 1; fi
+	echo "vt-mix, one SLVT cell:"; grep "FAIL" $(CHECKS)/bad/vt_mix.log | sed 's/^/  /'
+	if CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(RESULTS)/3_place.sdc LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" \
+	  LIBS_MACRO="$(LIBS_MACRO)" $(LAYOUT_BATCH) signoff/scripts/clock_report.tcl > $(CHECKS)/bad/clock_report.log 2>&1; then \
+	  echo "clock_report passed a database without a clock tree"; exit 1; fi
+	echo "clock-report, placed database without a tree:"; grep -m3 "FAIL" $(CHECKS)/bad/clock_report.log | sed 's/^/  /'
+	printf 'Placed instances: 60000 (55560 without 4440 taps)\n' > $(CHECKS)/bad/report_place.log
+	if python3 signoff/scripts/place_summary.py --report $(CHECKS)/bad/report_place.log \
+	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/bad/place_summary.txt > $(CHECKS)/bad/place_summary.log 2>&1; then \
+	  echo "place-summary passed 60,000 placed instances"; exit 1; fi
+	echo "place-summary, 60,000 placed instances:"; grep "FAIL" $(CHECKS)/bad/place_summary.log | sed 's/^/  /'
+	echo "checks-bad: every check failed on its broken input"

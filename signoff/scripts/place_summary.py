@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+"""Placed instances against the size target, and utilization by region, from the placement reports."""
+
+import argparse
+import re
+import sys
+
+TARGET = 50000
+
+# "About 50,000" is read as at most 10% above.
+MARGIN = 0.10
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", required=True, help="log of report_place.tcl on the placed design")
+    parser.add_argument("--floorplan", required=True, help="log of check_floorplan.tcl on the placed design")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    failures = []
+    lines = []
+    with open(args.report) as handle:
+        counts = re.findall(r"^Placed instances: (\d+) \((\d+) without (\d+) taps\)", handle.read(), re.M)
+    if len(counts) != 1:
+        failures.append(f"{args.report} gives {len(counts)} placed instance counts, not 1")
+    else:
+        placed, logic, taps = (int(value) for value in counts[0])
+        limit = round(TARGET * (1 + MARGIN))
+        lines.append(f"placed instances {placed:,} ({logic:,} and {taps:,} taps), "
+                     f"target about {TARGET:,} (at most {limit:,}), {100 * placed / TARGET:.0f}% of it")
+        if placed > limit:
+            failures.append(f"{placed:,} placed instances, over {limit:,}")
+
+    with open(args.floorplan) as handle:
+        regions = [line.rstrip() for line in handle if re.match(r"^(ok  |FAIL) .*utilization", line)]
+    if not regions:
+        failures.append(f"{args.floorplan} gives no utilization by region")
+    for line in regions:
+        lines.append(line[5:].strip())
+        if line.startswith("FAIL"):
+            failures.append(line[5:].strip())
+
+    lines += [f"FAIL place summary: {failure}" for failure in failures]
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

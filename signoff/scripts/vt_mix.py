@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Vt mix (count and area per threshold flavour) of netlists and layout databases.
+
+Each stage is LABEL=FILE. A file ending in .v is a netlist, whose cell areas
+come from the LEF files given; any other file is a list of masters written by
+cell_masters.tcl (master, count, area in um2, kind).
+"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import read_netlist  # noqa: E402
+
+FLAVOURS = [("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")]
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def lef_areas(paths):
+    areas = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    areas[macro] = float(words[1]) * float(words[3])
+                elif macro and words[:1] == ["END"] and words[1:2] == [macro]:
+                    macro = None
+    return areas
+
+
+def classify(master, kind):
+    """Row of the table that a master belongs to."""
+    if kind == "macro":
+        return "SRAM macros"
+    flavour = next((name for suffix, name in FLAVOURS if master.endswith("_ASAP7_75t" + suffix)), None)
+    if flavour is None:
+        return None
+    if PHYSICAL.match(master):
+        return f"physical, {flavour}"
+    return flavour
+
+
+def stage_masters(path, areas, macros):
+    """(master, count, area, kind) of every master in a netlist or a master list."""
+    rows = []
+    if path.endswith(".v"):
+        counts = {}
+        for master, name, pins in read_netlist(path, "cde_engine"):
+            counts[master] = counts.get(master, 0) + 1
+        for master, count in counts.items():
+            rows.append((master, count, areas.get(master), "macro" if master in macros else "CORE"))
+    else:
+        with open(path) as handle:
+            for line in handle:
+                master, count, area, kind = line.split()
+                rows.append((master, int(count), float(area), kind))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("stages", nargs="+", help="LABEL=FILE")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEF files for netlist areas")
+    parser.add_argument("--macro", action="append", default=[], help="master name of a macro")
+    parser.add_argument("--output", required=True, help="reStructuredText file")
+    args = parser.parse_args()
+
+    areas = lef_areas(args.lef)
+    failures = []
+    order = ["RVT", "LVT", "SLVT", "physical, RVT", "physical, LVT", "physical, SLVT", "SRAM macros"]
+    text = ["Vt mix", "======", ""]
+    for stage in args.stages:
+        label, path = stage.split("=", 1)
+        if not os.path.exists(path):
+            failures.append(f"{label}: {path} is missing")
+            continue
+        totals = {row: [0, 0.0] for row in order}
+        for master, count, area, kind in stage_masters(path, areas, args.macro):
+            row = classify(master, kind)
+            if row is None:
+                failures.append(f"{label}: {master} has no Vt flavour")
+                continue
+            if area is None:
+                failures.append(f"{label}: no LEF gives the area of {master}")
+                area = 0.0
+            totals[row][0] += count
+            totals[row][1] += count * area
+            if "SLVT" in row:
+                failures.append(f"{label}: {count} SLVT instances of {master}")
+        logic_area = sum(totals[row][1] for row in ("RVT", "LVT", "SLVT"))
+        title = f"{label} ({os.path.basename(path)})"
+        text += [title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", "",
+                 "   * - Class", "     - Instances", "     - Area (um2)", "     - Share of logic area"]
+        for row in order:
+            count, area = totals[row]
+            share = f"{100 * area / logic_area:.1f}%" if row in ("RVT", "LVT", "SLVT") and logic_area else ""
+            text += [f"   * - {row}", f"     - {count:,}", f"     - {area:,.1f}", f"     - {share}".rstrip()]
+        text.append("")
+        print(f"{label}: " + ", ".join(f"{row} {totals[row][0]} ({totals[row][1]:.1f} um2)" for row in order))
+
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(text))
+    for failure in failures:
+        print(f"FAIL vt mix: {failure}")
+    if failures:
+        return 1
+    print(f"vt mix: no SLVT cell in {len(args.stages)} stages, table in {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
