@@ -134,3 +134,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv
+include checks.mk
