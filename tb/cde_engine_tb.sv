@@ -731,23 +731,62 @@ module cde_engine_tb;
     cfg_rst_n = 1;
   endtask
 
-  // Output of the DC blocks at SCALE 0x3F and a response shift of 20. A DC
-  // input reaches only bin 0, where the unscaled row FFT takes it to a limit
-  // of 18 bits (spectrum), and comes back as a constant set by H(0). I = 31
-  // saturates exactly once, at the last row stage.
-  function automatic logic [9:0] output_component(logic [15:0] coefficient, longint spectrum);
-    longint product;
+  // Output of a DC block at SCALE 0x3F. A DC input reaches only bin 0: the
+  // scaled column FFT keeps each component at x * 2^7, and the unscaled row
+  // FFT doubles it six times, clamping at 18 bits. The inverse FFTs return the
+  // response product as a constant, so every output sample is the same.
+  function automatic longint clamp(longint value, longint low, longint high);
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
+
+  function automatic longint rounded(longint value, int shift);
+    if (shift == 0)
+      return value;
+    return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint bin_zero(logic [9:0] component);
     longint value;
 
-    product = spectrum * longint'($signed(coefficient));
-    value = (product + (64'sd1 <<< 19)) >>> 20;
-    value = (value + 64'sd64) >>> 7;
-    if (value > 511)
-      value = 511;
-    if (value < -512)
-      value = -512;
-    return 10'(value);
+    value = 128 * longint'($signed(component));
+    for (int stage = 0; stage < 6; stage++)
+      value = clamp(2 * value, -131072, 131071);
+    return value;
   endfunction
+
+  function automatic logic [19:0] dc_output(logic [19:0] sample, logic [31:0] coefficient, int shift);
+    longint spectrum_real;
+    longint spectrum_imag;
+    longint real_part;
+    longint imag_part;
+    longint h_real;
+    longint h_imag;
+
+    spectrum_real = bin_zero(sample[9:0]);
+    spectrum_imag = bin_zero(sample[19:10]);
+    h_real = longint'($signed(coefficient[15:0]));
+    h_imag = longint'($signed(coefficient[31:16]));
+    real_part = clamp(rounded(spectrum_real * h_real - spectrum_imag * h_imag, shift), -131072, 131071);
+    imag_part = clamp(rounded(spectrum_real * h_imag + spectrum_imag * h_real, shift), -131072, 131071);
+    real_part = clamp(rounded(real_part, 7), -512, 511);
+    imag_part = clamp(rounded(imag_part, 7), -512, 511);
+    return {10'(imag_part), 10'(real_part)};
+  endfunction
+
+  task automatic send_dc(input logic [19:0] sample, input int shift, input int phase);
+    u_axi.tick();
+    queue_constant(sample, dc_output(sample, response_words[0][31:0], shift), -1, cycle + 2 + phase);
+    wait_stream();
+    wait_idle();
+    sticky_sat = 1;
+    check_status(1);
+    clear_sticky(STATUS_SAT);
+    check_status(1);
+  endtask
 
   // Runs
   task automatic run_workload();
@@ -841,6 +880,7 @@ module cde_engine_tb;
     int status;
     logic [31:0] changed;
     longint released;
+    int first_traffic;
     int first_after;
 
     load_case("workload");
@@ -878,12 +918,24 @@ module cde_engine_tb;
     check_register(RESPONSE + 16'(4 * 8), response_words[8][31:0]);
     check_status(1);
 
-    // traffic cut by a core reset near the end of the sixth block, where the
-    // input corner turn has just begun to read that block
+    // short core resets around the cycle where the input corner turn starts
+    // to read a block, so that one of them lands inside its read pipeline
+    for (int offset = 4030; offset <= 4040; offset += 2) begin
+      queue_block(0, 1, cycle + 10, -1, offset);
+      wait_stream();
+      drive_core_reset(0);
+      wait_cycles(6);
+      drive_core_reset(1);
+      wait_cycles(4);
+    end
+    check_registers();
+
+    // traffic cut by a core reset near the end of the sixth block
+    first_traffic = blocks_started;
     for (int b = 0; b < 5; b++)
       queue_block(b, 1, cycle + 10, b == 1 ? 2000 : -1);
     queue_block(5, 1, 0, -1, FRAME - 58);
-    wait_started(4, 100);
+    wait_started(first_traffic + 4, 100);
     check_status(0);
     write_register(RESPONSE + 16'(4 * 9), ~response_words[9][31:0], 4'hF, SLVERR);
     check_register(RESPONSE + 16'(4 * 9), 0, 0, SLVERR);
@@ -1028,8 +1080,6 @@ module cde_engine_tb;
   endtask
 
   task automatic run_saturation();
-    logic [19:0] value;
-    logic [19:0] result;
     int accepted_before;
 
     load_case("saturation");
@@ -1046,34 +1096,21 @@ module cde_engine_tb;
     clear_sticky(STATUS_SAT);
     check_status(1);
 
-    // one saturation event per block, at both phases of cfg_clk
+    // one saturation event per block, at both phases of cfg_clk (I = 31
+    // clamps once, at the last row stage)
     configure(case_overlap, 32'h0000_003F, 32'd20);
-    value = {10'd0, 10'd31};
-    result = {output_component(response_words[0][31:16], 131071),
-              output_component(response_words[0][15:0], 131071)};
     for (int phase = 0; phase < 2; phase++) begin
-      u_axi.tick();
       accepted_before = accepted_count;
-      queue_constant(value, result, -1, cycle + 2 + phase);
-      wait_stream();
-      wait_idle();
-      sticky_sat = 1;
-      check_status(1);
+      send_dc({10'd0, 10'd31}, 20, phase);
       check_register(ACCEPTED, accepted_before + 1);
-      clear_sticky(STATUS_SAT);
-      check_status(1);
     end
 
-    // saturation towards the negative limit, at every row stage from the second
-    value = {10'd0, 10'(-300)};
-    result = {output_component(response_words[0][31:16], -131072),
-              output_component(response_words[0][15:0], -131072)};
-    queue_constant(value, result, -1, cycle + 2);
-    wait_stream();
-    wait_idle();
-    sticky_sat = 1;
-    check_status(1);
-    clear_sticky(STATUS_SAT);
+    // clamps towards the negative limit in the row FFT, and in both
+    // directions in the response multiply and the output rounding
+    send_dc({10'(-300), 10'(-300)}, 20, 0);
+    configure(case_overlap, 32'h0000_003F, 32'd0);
+    send_dc({10'(-1), 10'd1}, 0, 0);
+    send_dc({10'd1, 10'(-1)}, 0, 0);
 
     // one gap per block, at both phases
     queue_constant(20'h0, 20'h0, 10, cycle + 2);
