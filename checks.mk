@@ -5,7 +5,6 @@ include tools/sim.mk
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells/asap7_rvt.v $(CHECKS)/cells/asap7_lvt.v
 SRAM_MODEL := rtl/models/fakeram7_2048x39.v
-SCAN_NETLIST ?= $(RESULTS)/3_place.v
 STITCH_LOG := $(LOGS)/3_1_place_gp_skip_io.log
 CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LIBS_MACRO_LEF)
 LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
@@ -22,11 +21,14 @@ $(CHECKS)/cells/asap7_rvt.v:
 $(CHECKS)/cells/asap7_lvt.v: $(CHECKS)/cells/asap7_rvt.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
-# Scan shift through every chain of the stitched netlist. The chain trace and
-# the simulation both run, and either failing fails the target.
+# Scan shift through every chain of the placed netlist, and of the final one
+# once the flow has written it. The chain trace and the simulation both run,
+# and either failing fails the target.
+SCAN_NETLISTS ?= $(RESULTS)/3_place.v $(wildcard $(RESULTS)/6_final.v)
+
 # scan_sim NETLIST LABEL
 define scan_sim
-	mkdir -p $(CHECKS)/scan
+	mkdir -p $(CHECKS)/scan; \
 	status=0; \
 	python3 signoff/scripts/scan_chains.py $(1) --stitch-log $(STITCH_LOG) --table $(CHECKS)/scan/$(2).hex \
 	  > $(CHECKS)/scan/$(2)_trace.log 2>&1 || status=1; \
@@ -38,10 +40,13 @@ define scan_sim
 	exit $$status
 endef
 
-SCAN_LABEL ?= chains
+define newline
 
-scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
-	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_LABEL))
+
+endef
+
+scan-sim: $(CELL_MODELS)
+	$(foreach netlist,$(SCAN_NETLISTS),$(call scan_sim,$(netlist),$(basename $(notdir $(netlist))))$(newline))
 
 # Four-state reset check on the RTL, the synthesized and the placed netlist.
 # The RTL runs with a clock gate model that passes no edge on an unknown enable.
@@ -63,6 +68,7 @@ xcheck: $(CELL_MODELS)
 	$(call xcheck_run,rtl,$(XCHECK_RTL))
 	$(call xcheck_run,synthesized,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(NETLIST))
 	$(call xcheck_run,placed,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(RESULTS)/3_place.v)
+	$(if $(wildcard $(RESULTS)/6_final.v),$(call xcheck_run,final,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(RESULTS)/6_final.v))
 
 # Vt mix of the synthesized netlist and of every layout database from placement on
 vt-mix:
@@ -95,11 +101,11 @@ place-summary: $(CHECK_DIR)/report_place.log $(CHECK_DIR)/check_floorplan.log
 	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/place_summary.txt
 
 # Every check above must fail on a broken input
-checks-bad: $(SCAN_NETLIST) $(CELL_MODELS)
+checks-bad: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/bad
 	for kind in swap cut; do \
-	  python3 tests/scan/make_bad_netlist.py $$kind $(SCAN_NETLIST) $(CHECKS)/bad/scan_$$kind.v || exit 1; \
-	  if $(MAKE) -s --no-print-directory scan-sim SCAN_NETLIST=$(CHECKS)/bad/scan_$$kind.v SCAN_LABEL=bad_$$kind \
+	  python3 tests/scan/make_bad_netlist.py $$kind $(RESULTS)/3_place.v $(CHECKS)/bad/scan_$$kind.v || exit 1; \
+	  if $(MAKE) -s --no-print-directory scan-sim SCAN_NETLISTS=$(CHECKS)/bad/scan_$$kind.v \
 	    > $(CHECKS)/bad/scan_$$kind.log 2>&1; then \
 	    echo "scan-sim passed a netlist with scan chains broken ($$kind)"; exit 1; fi; \
 	  echo "scan-sim, $$kind:"; grep "FAIL" $(CHECKS)/bad/scan_$$kind.log | sed 's/^/  /'; \

@@ -87,7 +87,7 @@ foreach corner {slow fast} {
       # A tree leaves every large group of sinks on a buffer of its own.
       set net [[$inst findITerm $pin_name] getNet]
       lassign [net_driver $net] kind driver
-      if {$corner eq "slow" && ($kind ne "cell" || ![regexp {^(BUF|INV|CLKBUF|HB)} [[$driver getMaster] getName]])} {
+      if {$corner eq "slow" && ($kind ne "cell" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]])} {
         dict incr tree_nets [$net getName]
       }
     }
@@ -144,7 +144,7 @@ foreach corner {slow fast} {
           break
         }
         set master [[$driver getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
           set net [[$driver findITerm A] getNet]
         } elseif {[string match SDF* $master]} {
           dict set flops [$driver getName] 1

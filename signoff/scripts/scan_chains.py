@@ -149,8 +149,8 @@ def main():
                 if master.startswith("DLL") and pin == "D":
                     return "latch", name, inversions
             for master, name, pin, pins in loads[net]:
-                if pin == "A" and re.match(r"(BUF|HB|INV)", master) and "Y" in pins:
-                    frontier.append((pins["Y"], inversions + master.startswith("INV")))
+                if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and "Y" in pins:
+                    frontier.append((pins["Y"], inversions + bool(re.match(r"(INV|CKINV)", master))))
         return None, None, None
 
     outputs = {name: pins for master, name, pins in instances}
