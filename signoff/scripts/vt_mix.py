@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Vt mix (count and area per threshold flavour) of netlists and layout databases.
-
-Each stage is LABEL=FILE. A file ending in .v is a netlist, whose cell areas
-come from the LEF files given; any other file is a list of masters written by
-cell_masters.tcl (master, count, area in um2, kind).
-"""
+"""Vt mix (count and area per threshold flavour) of netlists and layout databases."""
 
 import argparse
 import os
@@ -65,7 +60,8 @@ def stage_masters(path, areas, macros):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("stages", nargs="+", help="LABEL=FILE")
+    parser.add_argument("stages", nargs="+",
+                        help="LABEL=FILE, a netlist (.v) or a master list from cell_masters.tcl")
     parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEF files for netlist areas")
     parser.add_argument("--macro", action="append", default=[], help="master name of a macro")
     parser.add_argument("--output", required=True, help="reStructuredText file")

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Broken copies of a stitched netlist, which the scan checks must fail.
-
-swap: scan_in[0] and scan_in[1] trade their loads.
-cut: the SI pin of the 1000th scan flop in file order is left open.
-"""
+"""Broken copies of a stitched netlist, which the scan checks must fail."""
 
 import argparse
 import re
@@ -12,7 +8,8 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["swap", "cut"])
+    parser.add_argument("kind", choices=["swap", "cut"],
+                        help="swap: scan_in[0] and scan_in[1] trade loads; cut: the 1000th scan flop's SI is left open")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()

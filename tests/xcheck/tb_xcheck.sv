@@ -179,7 +179,7 @@ module tb_xcheck;
     cfg_rst_n = 1'b0;
     $asserton(0);
 
-    // known from the first edge of each clock in reset
+    // known from the first cfg_clk edge in reset on
     @(posedge cfg_clk);
     @(negedge core_clk);
     checking = 1;
@@ -211,7 +211,7 @@ module tb_xcheck;
       $display("FAIL xcheck: %0d errors", errors);
       $error("xcheck failed");
     end else begin
-      $display("PASS xcheck: control outputs known from the first edge in reset, 8 registers at their reset values");
+      $display("PASS xcheck: control outputs known from the first cfg_clk edge in reset on, 8 registers at their reset values");
     end
     $finish;
   end
