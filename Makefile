@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
-.PHONY: libs synth floorplan place cts check check-bad equiv early congestion picture ci clean
+.PHONY: libs synth floorplan place cts route check check-bad equiv early congestion picture ci clean
 
 # Libraries
 libs: $(LIBS_MK)
@@ -75,6 +75,14 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
 	mkdir -p $(CHECK_DIR)
 	$(REPORT) STAGE=4_cts $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_cts.log 2>&1 \
 	  || (tail -30 $(CHECK_DIR)/report_cts.log; exit 1)
+
+# Global and detailed routing
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+	mkdir -p $(CHECK_DIR)
+	$(REPORT) STAGE=5_route $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_route.log 2>&1 \
+	  || (tail -30 $(CHECK_DIR)/report_route.log; exit 1)
 
 # Floorplan and scan targets on the placed design
 check: $(RESULTS)/3_place.odb

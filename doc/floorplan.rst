@@ -18,7 +18,8 @@ the east, so that each faces a logic column. The SRAM has all 92 signal pins on
 its west edge on M4 (read data in the lower third, write data in the middle,
 address, enables and clock at the top), so bank 0 is placed R0 and bank 1 is
 mirrored (MY). The row stands on the south band and reaches the top of the
-core, so no short rows are left above it.
+core, so no short rows are left above it. Each macro is moved by a few nm from
+its planned place, so that its M4 pins lie on the routing tracks.
 
 .. list-table::
    :header-rows: 1
@@ -148,11 +149,11 @@ Power grid
      - 0.12
      - 5.4
    * - M8
-     - horizontal straps
+     - horizontal straps, 1 um apart
      - 1.6
      - 21.6
    * - M9
-     - vertical straps, the block's supply pins
+     - vertical straps, 1 um apart, the block's supply pins
      - 1.6
      - 21.6
 
@@ -176,6 +177,17 @@ clock gate (u_gate_*) on core_clk, and u_gate_regs gates the configuration
 registers on cfg_clk. The response banks and their registers stay on the
 ungated branch. Until the clock tree is built, placement is timed with ideal
 clocks and the full setup uncertainty.
+
+The tree is built from buffers of drive 4 to 12, with its wires priced on M5.
+The SRAM clock pins are taken off before the tree is built, because the tree
+builder would otherwise give the ten macros a tree of their own, clocked well
+before their flops. Afterwards each macro is hung on the net one buffer above
+the leaf that clocks its address flops, so it sees the clock a little before
+its input flops. That serves the macro's 50 ps input hold, and the read path,
+whose register stands beside the read pins, has the time to pay for it. Once
+the tree is built the constraints are read again, so that the port delays
+count from the mean clock arrival at the registers, and setup and hold are
+repaired at the slow and fast corners.
 
 Scan
 ----

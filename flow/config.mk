@@ -57,3 +57,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 5
 export OR_SEED = 1
+
+# Routing
+# Cells of both Vt need fillers of their own implant.
+FILL_NAMES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(FILL_NAMES)))

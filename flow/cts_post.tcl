@@ -2,8 +2,10 @@
 
 set block [ord::get_db_block]
 
-# Each SRAM joins the leaf net that clocks the flop driving its address pin 0,
-# so that it sees the clock when its input flops do.
+# Each SRAM joins the net one buffer above the leaf that clocks the flop
+# driving its address pin 0, so that it sees the clock a little before its
+# input flops. The 50 ps hold of its inputs then needs fewer buffers, and the
+# read path, which has time to spare, pays for it.
 set saved [open $::env(RESULTS_DIR)/sram_clocks.tcl r]
 while {[gets $saved line] >= 0} {
   lassign $line name root
@@ -26,8 +28,13 @@ while {[gets $saved line] >= 0} {
     }
   }
   set leaf [[$driver findITerm CLK] getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   [$inst findITerm clk] connect $leaf
-  puts "SRAM clock: $name on [$leaf getName] (was $root), beside [$driver getName]"
+  puts "SRAM clock: $name on [$leaf getName] (was $root), above [$driver getName]"
 }
 close $saved
 

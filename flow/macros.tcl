@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 set macro_width [lindex $plan_macro_size 0]
 
 # The SRAM's pins lie on its west edge, so bank 0 (west) stays R0 and bank 1
-# (east) is mirrored to face east.
+# (east) is mirrored to face east. place_macro moves each a few nm so that its
+# M4 pins lie on the routing tracks, where the router can reach them.
 foreach pair $plan_macros {
   lassign $pair unit x y
   foreach bank {0 1} orientation {R0 MY} {
@@ -20,7 +21,7 @@ foreach pair $plan_macros {
     }
     set name [[lindex $found 0] getName]
     place_macro -macro_name $name -location [list [expr {$x + $bank * $macro_width}] $y] \
-      -orientation $orientation -exact
+      -orientation $orientation
     [lindex $found 0] setPlacementStatus FIRM
   }
 }

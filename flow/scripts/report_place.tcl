@@ -37,7 +37,11 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$::env(STAGE) eq "5_route"} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Unconstrained endpoints and clocks
 set findings [with_output_to_variable report {
@@ -107,14 +111,18 @@ if {$::env(STAGE) ne "3_place"} {
 
 set count 0
 set taps 0
+set fillers 0
 foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master]} {
     incr taps
+  } elseif {[regexp {^(FILLER|DECAP)} $master]} {
+    incr fillers
   } else {
     incr count
   }
 }
-puts "Placed instances: [expr {$count + $taps}] ($count without $taps taps)"
+puts "Placed instances: [expr {$count + $taps}] ($count without $taps taps; $fillers fillers apart)"
 report_design_area
 
 if {$failures > 0} {
