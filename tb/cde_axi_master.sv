@@ -33,6 +33,7 @@ module cde_axi_master (
   int writes_open;
   int reads_open;
   int ticks;
+  realtime last_tick;
   int bready_delay;
   int rready_delay;
 
@@ -65,8 +66,6 @@ module cde_axi_master (
 
   // One tick is the falling core_clk edge just after a rising cfg_clk edge,
   // so every value read here is the one the next cfg_clk edge will see.
-  realtime last_tick;
-
   task automatic tick();
     do
       @(negedge core_clk);

@@ -171,6 +171,7 @@ module cde_engine_tb;
   string test;
   int errors;
   string first_error;
+  bit test_done;
 
   function automatic void fail(string message);
     errors++;
@@ -218,7 +219,6 @@ module cde_engine_tb;
   logic [21:0] input_words [0:CASE_WORDS-1];
   logic [31:0] default_scale;
   logic [31:0] default_shift;
-  bit test_done;
 
   function automatic bit file_exists(string path);
     int handle;
