@@ -12,7 +12,10 @@ module cde_output_stage
   input  logic [11:0]     overlap,
   input  logic            in_first,
   input  logic            in_live,
+  // the bits below the rounding point never reach the output
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [WORD-1:0] in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic            out_valid,
   output logic            out_start,
   output logic [19:0]     out_sample,
@@ -22,7 +25,8 @@ module cde_output_stage
   // input flops
   logic            first_input;
   logic            live_input;
-  logic [WORD-1:0] data_input;
+  logic [WIDTH-7:0] upper_i;
+  logic [WIDTH-7:0] upper_q;
 
   always_ff @(posedge clk) begin
     if (!run) begin
@@ -35,7 +39,8 @@ module cde_output_stage
   end
 
   always_ff @(posedge clk) begin
-    data_input <= in_data;
+    upper_i <= in_data[WIDTH - 1:6];
+    upper_q <= in_data[WORD - 1:WIDTH + 6];
   end
 
   // position and rounding
@@ -43,14 +48,14 @@ module cde_output_stage
   logic [11:0] position;
   logic [11:0] rounded_i;
   logic [11:0] rounded_q;
-  // the bits below the rounding point are dropped
+  // rnd(y, 7) needs bit 6 and above only
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [WIDTH:0] biased_i;
-  logic [WIDTH:0] biased_q;
+  logic [WIDTH-6:0] biased_i;
+  logic [WIDTH-6:0] biased_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign biased_i = {data_input[WIDTH - 1], data_input[WIDTH - 1:0]} + (WIDTH + 1)'(64);
-  assign biased_q = {data_input[WORD - 1], data_input[WORD - 1:WIDTH]} + (WIDTH + 1)'(64);
+  assign biased_i = {upper_i[WIDTH - 7], upper_i} + (WIDTH - 5)'(1);
+  assign biased_q = {upper_q[WIDTH - 7], upper_q} + (WIDTH - 5)'(1);
 
   always_ff @(posedge clk) begin
     if (!run) begin
@@ -63,8 +68,8 @@ module cde_output_stage
   end
 
   always_ff @(posedge clk) begin
-    rounded_i <= biased_i[WIDTH:7];
-    rounded_q <= biased_q[WIDTH:7];
+    rounded_i <= biased_i[WIDTH - 6:1];
+    rounded_q <= biased_q[WIDTH - 6:1];
   end
 
   // saturation to 10 bits

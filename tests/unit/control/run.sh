@@ -90,7 +90,7 @@ for case_dir in "$root"/tests/cases/*/; do
   fi
   echo "$(basename "$case_dir"), $blocks blocks: $(grep -E 'latency_cycles' "$log"), $(grep -m1 'engine smoke:' "$log")"
 done
-broken engine_rounding cde_output_stage.sv 's/+ (WIDTH + 1)'"'"'(64)/+ (WIDTH + 1)'"'"'(63)/'
+broken engine_rounding cde_output_stage.sv 's/+ (WIDTH - 5)'"'"'(1)/+ (WIDTH - 5)'"'"'(0)/'
 # shellcheck disable=SC2086
 expect_failure engine_rounding tb_engine_smoke "$rtl"/models/*.v "$rtl"/models/*.sv $engine_files "$build/engine_rounding.sv"
 
