@@ -120,8 +120,11 @@ Ports
      - chain outputs (tied low until the chains are stitched in layout)
 
 The sample ports in_* and out_* go straight to or from port flops, with no logic
-between the pin and the flop. Every output of the engine comes from a flop.
-scan_en and scan_mode are 0 in functional operation.
+between the pin and the flop. Every output of the engine comes from a flop. The
+AXI ready and valid outputs and rdata also pass one AND gate with the
+synchronized cfg reset, so they fall as soon as cfg_rst_n asserts and no
+transfer can complete on the edge at which the reset is taken. scan_en and
+scan_mode are 0 in functional operation.
 
 Block protocol
 --------------
