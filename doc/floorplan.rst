@@ -33,38 +33,38 @@ its planned place, so that its M4 pins lie on the routing tracks.
      - u_ct0 bank 0
      - u_frame (input port flops), u_ct0
      - 6.6
-     - 56.9%
+     - 57.8%
    * - column 1
      - u_ct0 bank 1, u_ct1 bank 0
      - u_fft_col, u_twiddle
-     - 15.9
-     - 58.7%
+     - 15.1
+     - 58.9%
    * - column 2
      - u_ct1 bank 1, u_response bank 0
      - u_ct1, u_fft_row
-     - 13.6
-     - 57.7%
+     - 13.2
+     - 57.8%
    * - column 3
      - u_response bank 1, u_ct2 bank 0
      - u_response, u_ifft_row, u_twiddle_conj
-     - 18.4
+     - 17.3
      - 59.2%
    * - column 4
      - u_ct2 bank 1, u_ct3 bank 0
      - u_ct2, u_ifft_col
-     - 13.7
-     - 57.6%
+     - 13.2
+     - 59.6%
    * - column 5 (east edge)
      - u_ct3 bank 1
      - u_ct3, u_output (output port flops)
-     - 6.6
-     - 58.3%
+     - 6.5
+     - 56.2%
    * - south band
      - all pairs
      - u_regs, u_core_regs, reset synchronizers, clock gates, and what
        each column can't hold, below it
-     - 34.6 high
-     - 59.3%
+     - 32.9 high
+     - 59.5%
 
 Utilization here is the standard-cell area of a region over its area less
 macros and their keep-outs. No region constraint is used. The timing-driven
@@ -78,14 +78,14 @@ The flow sizes the outline in its first floorplan step from the cells of the
 netlist, counting each flop at the area of the scan flop that replaces it.
 
 #. Core area = macro area + cell area / 0.53. With 33,870 um2 of macros and
-   11,667 um2 of cells this is 55,883 um2.
+   11,124 um2 of cells this is 54,859 um2.
 #. The core height is the macro height (166.6 um) plus the south band. The
    band starts at 23 um and grows by one row at a time until the die is no
-   wider than 1.38 times its height. Here it reaches 34.56 um, which gives a
-   core of 278.15 x 201.42 um.
-#. The die adds a 1.08 um margin on each side: 280.31 x 203.58 um, an aspect
-   of 1.377.
-#. The width left beside the ten macros (74.9 um) is shared out among the six
+   wider than 1.38 times its height. Here it reaches 32.94 um, which gives a
+   core of 275.24 x 199.80 um.
+#. The die adds a 1.08 um margin on each side: 277.40 x 201.96 um, an aspect
+   of 1.374.
+#. The width left beside the ten macros (71.9 um) is shared out among the six
    columns. Each gets 6 um, and the rest goes in proportion to the cell area of
    the units that it holds.
 
@@ -199,7 +199,7 @@ core_clk flops first, and the order is cut into 8 chains of equal length. The
 one chain that passes from core_clk to cfg_clk flops does so through a lockup
 latch (DLLx1) on the launching clock. The reset synchronizer flops have
 asynchronous clears and have no scan twin, so they stay out of the chains. The
-placer's repair builds the scan_en buffer tree (largest fan-out 48).
+placer's repair builds the scan_en buffer tree (largest fan-out 50).
 
 Checks
 ------

@@ -1,9 +1,11 @@
 First placement of the RTL, ROTATORS = 1
 ========================================
 
-The first full run of synthesis, floorplan and placement on the engine's RTL.
-It set the outline, showed that the column plan holds every region near the
-target utilization without fences, and gave the first placed timing.
+The first full runs of synthesis, floorplan and placement on the engine's RTL.
+They set the outline, showed that the column plan holds every region near the
+target utilization without fences, and gave the placed timing. The first run
+(RTL dc1b1e7) is described below; the table at the end gives the same figures
+for the RTL at commit 08b81c4, on which the picture was drawn.
 
 .. image:: place_rotators1.png
    :width: 600
@@ -35,6 +37,30 @@ the last stage of u_ifft_row into its 19-bit sum, which synthesis built as a
 ripple of 16 full adders, and on through the rounding to out_data[16] (26
 cells, 1,112 ps). The next two are in u_twiddle_conj's sine products (-2.9 ps).
 All are within the 59 ps allowed at placement.
+
+.. list-table:: Placement at RTL 08b81c4
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells / cell area with scan flops
+     - 63,679 / 11,124 um2
+   * - die, band
+     - 277.40 x 201.96 um (1.374), band 32.94 um
+   * - placed instances
+     - 70,075 (4,440 of them taps)
+   * - WNS / TNS at SS, ideal clocks
+     - +11.9 / 0 ps
+   * - hold at FF, ideal clocks
+     - -6.3 ps (repaired after the tree)
+   * - regions
+     - 56.2 to 59.6%
+   * - trial global route
+     - no overflow, 11.9% of the tracks on M2 to M7, 476,442 um
+
+The worst path then runs in u_twiddle from a product register through the
+sum of the three real products into real_sum[19]: 25 cells, 8 of them full
+adders, arriving at 1,087 ps (+11.9 ps).
 
 Two faults were found by the flow's own checks on the way and mended:
 

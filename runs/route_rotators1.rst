@@ -1,7 +1,7 @@
 First clock tree and routing, ROTATORS = 1
 ==========================================
 
-The placed design was taken on through the clock tree and detailed routing, to
+The placed design (RTL 139bf9e) was taken on through the clock tree and detailed routing, to
 find what the layout steps after placement need. Timing is at SS for setup and
 FF for hold, with propagated clocks; after routing the parasitics are
 extracted.
@@ -45,6 +45,13 @@ and they had 0.4. With 1 um, detailed routing ends with no violation.
 The flow keeps the SRAM clock one buffer above its address flops' leaf, with a
 5 ps hold margin. Routing then took about 4 minutes, with 362,745 um of signal
 wire and no violation.
+
+On the RTL at commit 08b81c4 the same flow gave +7.4 ps setup and +5.1 ps
+hold after the tree (74,760 instances, 109 + 3,777 hold buffers), and after
+routing +62.5 ps setup and -45.9 ps hold, with no router violation, 358,208 um
+of wire and 75,988 instances (fillers apart). The worst hold ends there are the
+in_start and in_valid port flops (-45.9 and -27.4 ps), two scan-in pins in
+u_ct3 (-30 ps) and the chip enable of a response bank (-18.9 ps).
 
 What fails after routing is hold, and it comes from skew that the tree left
 between branches, which extraction makes larger than the estimate: the port

@@ -1,8 +1,11 @@
-run,rotators,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,record
-synth_rotators1,1,synthesis,-18,,,,,10432,66934,sizing.rst
-synth_rotators2,2,synthesis,-15,,,,,11205,72048,sizing.rst
-place_rotators1,1,placement,-11.8,-13.1,15.8,,,12002,73455,place_rotators1.rst
-place_rotators2,2,placement,-22.9,-22.9,16.6,,,12848,79416,sizing.rst
-route_rotators1_leaf,1,detailed route,-5.3,-5.3,-47.6,0,0,,76123,route_rotators1.rst
-route_rotators1_above,1,detailed route,-5.3,-5.3,-46.2,0,0,,75803,route_rotators1.rst
-route_rotators1_margin20,1,detailed route,22.8,0,-68.3,0,0,,79509,route_rotators1.rst
+run,rtl,rotators,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,record
+place_first,dc1b1e7,1,placement,-11.8,-13.1,15.8,,,12002,73455,place_rotators1.rst
+route_leaf,139bf9e,1,detailed route,-5.3,-5.3,-47.6,0,0,,76123,route_rotators1.rst
+route_above,139bf9e,1,detailed route,-5.3,-5.3,-46.2,0,0,,75803,route_rotators1.rst
+route_margin20,139bf9e,1,detailed route,22.8,0.0,-68.3,0,0,,79509,route_rotators1.rst
+synth_rotators1,08b81c4,1,synthesis,-19,,,,,9912,63679,sizing.rst
+synth_rotators2,08b81c4,2,synthesis,-19,,,,,10476,67554,sizing.rst
+place_rotators1,08b81c4,1,placement,11.9,0.0,-6.3,0,,11449,70075,place_rotators1.rst
+place_rotators2,08b81c4,2,placement,23.0,0.0,-6.7,0,,12040,74191,sizing.rst
+cts_rotators1,08b81c4,1,clock tree,7.4,0.0,5.1,,,,74760,route_rotators1.rst
+route_rotators1,08b81c4,1,detailed route,62.5,0.0,-45.9,0,0,,75988,route_rotators1.rst
