@@ -49,10 +49,10 @@ $(NETLIST): $(LIBS_MK) $(RTL_FILES) sdc/cde_engine_func.sdc tools/synth.tcl
 	tclsh flow/scripts/unit_cells.tcl $(NETLIST) $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) > $(SYNTH_DIR)/unit_cells.txt
 	cat $(SYNTH_DIR)/unit_cells.txt
 
-# Floorplan: macros, pins regions, taps, power grid, scan flops
+# Floorplan: outline, macros, taps, power grid, scan flops
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(NETLIST) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
-    flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+    flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp sdc/cde_engine_func.sdc $(RESULTS)/1_2_yosys.sdc
