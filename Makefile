@@ -131,14 +131,16 @@ picture: $(RESULTS)/3_place.odb
 	  LIBS_TECH_LEF=$(LIBS_TECH_LEF) LIBS_CELL_LEF=$(LIBS_CELL_LEF) LIBS_EXTRA_LEF=$(LIBS_EXTRA_LEF) \
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
-# Everything that CI runs, in order
+# Everything that CI runs: sign-off's source checks beside the layout through
+# placement, its own checks, the equivalence check and sign-off's early checks
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) check
-	$(MAKE) check-bad
-	$(MAKE) equiv
-	$(MAKE) early
+	mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
+	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
+	layout=0; $(MAKE) place check check-bad equiv early || layout=1; \
+	wait $$function_checks; function=$$?; \
+	cat $(BUILD)/signoff_ci.log; \
+	test $$function -eq 0 -a $$layout -eq 0
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv

@@ -5,12 +5,50 @@ design = "design.json"
 # core_clk and cfg_clk are one clock divided by two in the chip
 related_clocks = [["core_clk", "cfg_clk"]]
 
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement; in functional mode scan_en and scan_mode are 0"
+[files]
+synth = "build/flow/results/asap7/cde_engine/rotators1/1_2_yosys.v"
+def = "build/flow/results/asap7/cde_engine/rotators1/6_final.def"
+gds = "build/flow/results/asap7/cde_engine/rotators1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cde_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cde_engine_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/models/fakeram7_2048x39.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through the two-flop synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; in functional mode scan_en and scan_mode are 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a chain passes from core_clk to cfg_clk flops"
+
+# scan pins in functional mode, where they only hold their value: half a core_clk period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+# functional pins and resets in shift mode, held and observed by the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
