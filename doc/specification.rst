@@ -361,3 +361,83 @@ writes. Data path control state returns to its idle values on the first core_clk
 edge after the run signal falls, before the gate closes. Scan is full, with 8
 chains stitched by placement and balanced within 10%. A chain that passes from
 core_clk to cfg_clk flops does so through a lockup latch.
+
+Latency and throughput
+----------------------
+
+Each unit has a constant latency from its first marker in to its first marker
+out, so the latency from an input sample to the same output sample is one
+figure for every block and every overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cycles
+     - Count
+     - Total
+   * - frame control (in_start pin to the first marker into u_ct0)
+     - 3
+     - 1
+     - 3
+   * - corner turn (4,032 cycles of read lead, then address, SRAM, read
+       register, bank select and output flops)
+     - 4,037
+     - 4
+     - 16,148
+   * - 64-point FFT pipeline (63 cycles of delay lines and 16 of registers)
+     - 79
+     - 4
+     - 316
+   * - twiddle
+     - 5
+     - 2
+     - 10
+   * - response multiply
+     - 9
+     - 1
+     - 9
+   * - output stage (input, rounding and port flops)
+     - 3
+     - 1
+     - 3
+   * - total, in_start to out_start less the overlap
+     -
+     -
+     - 16,489
+
+The limit is 17,500 cycles. The testbench measures the same figure in every
+run that moves a block (FIGURE latency_cycles). Blocks leave one every 4,096
+cycles when they arrive back to back, so the engine carries 4,096 - O samples
+per 4,096 cycles. At an overlap of 1,024 and 850 MHz that is 637.5 MS/s per
+engine and 81.6 GS/s for the 128 engines of one polarization.
+
+Timing budgets
+--------------
+
+At 1,176 ps, with 35 ps of setup uncertainty and 5% derate on cells and nets, a
+register-to-register path has about 1,085 ps of logic and wire. The port
+budgets leave less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the engine
+   * - west inputs to their port flops
+     - input delay 765 ps
+     - 376 ps less setup, the input buffer and the wire, counted from the mean
+       clock arrival, so the port flops stand within a few microns of the pins
+   * - in_accept to the west pin
+     - output delay 765 ps
+     - 376 ps less clock to output and the output buffer
+   * - east outputs
+     - output delay 530 ps
+     - 611 ps less clock to output
+   * - AXI4-Lite, both ways
+     - 1,180 ps of the 2,352 ps cfg_clk period
+     - about 1,140 ps, which allows one level of handshake logic at the inputs
+   * - SRAM read data to its register
+     - 218 ps clock to output, 240 ps after the 10% derate
+     - about 900 ps, so the read register stands beside the read pins
