@@ -31,8 +31,8 @@ are named as in ``design.json`` (for example ``test=workload``).
      - A gated flop misses the synchronous reset while its gate is closed.
      - high
      - Every clock gate is held open while its domain's reset is asserted.
-     - Four-state simulation from reset with no traffic (``make xcheck``);
-       bench run ``test=power_up``.
+     - Four-state simulation from reset with no traffic on the RTL and the
+       netlists (``make xcheck``); bench run ``test=power_up``.
    * - DR-03
      - A cfg reset alone returned OVERLAP, SCALE and the shift to their defaults
        under blocks still in flight.
@@ -53,7 +53,9 @@ are named as in ``design.json`` (for example ``test=workload``).
      - medium
      - Counters and sticky bits live on core_clk. AXI reads them over the timed
        path, and write-1-to-clear goes through the handshake.
-     - Bench run ``test=saturation`` (both start phases against cfg_clk).
+     - Bench runs ``test=saturation`` (a block and a single saturation at
+       each start phase against cfg_clk) and ``test=refusal_gaps`` (refusals
+       and gaps at both phases).
    * - DR-06
      - An internal stage could overflow and wrap silently for a legal SCALE.
      - medium
@@ -73,8 +75,9 @@ are named as in ``design.json`` (for example ``test=workload``).
      - Macro pairs back to back with pins outward, logic columns between the
        buffers they join, column and band sizes from each unit's cells.
      - Trial placement with per-region utilization from
-       ``flow/scripts/check_floorplan.tcl``, the congestion map and the layout
-       picture in ``runs/``.
+       ``flow/scripts/check_floorplan.tcl`` (``make check``, in CI), the trial
+       global route (``make congestion``) and the layout picture, recorded in
+       ``runs/place_rotators1.rst``.
    * - DR-09
      - The cell budget left out the corner-turn delays, so placed instances
        would end well above 50,000.
@@ -82,7 +85,8 @@ are named as in ``design.json`` (for example ``test=workload``).
      - Delays removed (DR-01). Placed instances budgeted with tree and repair
        overhead, and ROTATORS chosen by the placed count.
      - Trial synthesis and placement at ROTATORS = 1 and 2, recorded in
-       ``runs/``.
+       ``runs/sizing.rst``. The placed count is over the estimate at both
+       settings (see the README).
    * - DR-10
      - The sign-off cell ceiling of 100,000 lets a netlist of three times the
        requirement pass the size check.
@@ -90,8 +94,9 @@ are named as in ``design.json`` (for example ``test=workload``).
      - No change. The ceiling is twice the estimate because synthesis settings
        alone move the count by half. The target of about 50,000 placed
        instances is measured by the project's own count.
-     - Placed instance count in the README's targets table, from
-       ``flow/scripts/check_floorplan.tcl``.
+     - Placed instance count against 50,000 from
+       ``signoff/scripts/place_summary.py`` (``make place-summary``), in the
+       README's targets table.
    * - DR-11
      - SRAM address and control inputs driven straight from flops fail the
        macro's 50 ps hold at the fast corner.
@@ -99,7 +104,8 @@ are named as in ``design.json`` (for example ``test=workload``).
      - Each macro's clock pin joins the register tree ahead of its input flops.
        Hold buffers are the fallback.
      - Sign-off hold at FF on every macro input pin (``signoff run``, timing
-       group), after the clock tree is built.
+       group) and the SRAM clock arrival against its input flops from
+       ``signoff/scripts/clock_report.tcl`` (``make clock-report``).
    * - DR-12
      - Sign-off treats core_clk and cfg_clk as unrelated unless they are
        listed, so every timed crossing fails.
