@@ -137,10 +137,14 @@ ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
+	$(MAKE) unit > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
 	layout=0; $(MAKE) place check check-bad equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \
-	cat $(BUILD)/signoff_ci.log; \
-	test $$function -eq 0 -a $$layout -eq 0
+	wait $$unit_tests; unit=$$?; \
+	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log; \
+	failed=$$(( (function != 0) + (unit != 0) + (layout != 0) )); \
+	echo "ci: $$(( 3 - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv

@@ -10,7 +10,12 @@ CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_2
 LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
 MODEL_DEFAULTS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import cde_model as m; print("+scale=%06X +shift=%X" % (m.SCALE_DEFAULT, m.SHIFT_DEFAULT))')
 
-.PHONY: checks checks-bad scan-sim xcheck vt-mix clock-report place-summary
+.PHONY: checks checks-bad scan-sim xcheck vt-mix clock-report place-summary unit
+
+# Model self-checks and the unit benches
+unit:
+	python3 model/test_model.py
+	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
 
 checks: scan-sim xcheck vt-mix clock-report place-summary
 
