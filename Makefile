@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
-.PHONY: libs synth floorplan place cts route check check-bad equiv early congestion picture ci clean
+.PHONY: libs synth floorplan place cts route eco final handoff picture-route signoff check check-bad equiv early congestion picture ci clean
 
 # Libraries
 libs: $(LIBS_MK)
@@ -83,6 +83,68 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	mkdir -p $(CHECK_DIR)
 	$(REPORT) STAGE=5_route $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_route.log 2>&1 \
 	  || (tail -30 $(CHECK_DIR)/report_route.log; exit 1)
+
+# Hold ECO on the routed database: ends under the margin get delay cells, and
+# only the nets that changed are routed again
+ECO_HOLD_MARGIN ?= 10
+ECO_ROUNDS ?= 3
+eco: $(RESULTS)/5_eco.odb
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+	mkdir -p $(CHECK_DIR) $(LOGS)
+	$(REPORT) REPORTS=$(abspath $(CHECK_DIR)) DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_ROUNDS=$(ECO_ROUNDS) $(LAYOUT_BATCH) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
+	  || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
+	grep -E "^(Routed|ECO round|After round)" $(LOGS)/5_4_eco.log
+	$(REPORT) STAGE=5_eco $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_eco.log 2>&1 \
+	  || (tail -30 $(CHECK_DIR)/report_eco.log; exit 1)
+
+# Final database, DEF, netlist, parasitics and the GDS merge. The ECO's
+# database takes the place of the stock fill step, which only copies the
+# routed one on this platform.
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_eco.odb flow/final_pre.tcl
+	cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
+	test -s $(RESULTS)/6_final.def -a -s $(RESULTS)/6_final.v -a -s $@
+
+# Hand-off views. The Liberty model is written from constraints without the
+# driving cells, which would otherwise be counted into every arc of the model.
+HANDOFF := $(BUILD)/handoff
+handoff: $(RESULTS)/6_final.gds vt-mix
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/cde_engine.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/cde_engine.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/cde_engine.spef
+	cp sdc/cde_engine_func.sdc sdc/cde_engine_shift.sdc $(HANDOFF)/
+	grep -v "^set_driving_cell" sdc/cde_engine_func.sdc > $(HANDOFF)/view.sdc
+	RESULTS=$(RESULTS) HANDOFF=$(abspath $(HANDOFF)) VIEW_SDC=$(HANDOFF)/view.sdc LIBS_SS="$(LIBS_SS)" \
+	  LIBS_MACRO="$(LIBS_MACRO)" $(LAYOUT_BATCH) flow/scripts/handoff.tcl > $(HANDOFF)/views.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/views.log; exit 1)
+	rm $(HANDOFF)/view.sdc
+	cp $(CHECKS)/vt_mix.rst $(HANDOFF)/
+	test -s $(HANDOFF)/cde_engine.lef -a -s $(HANDOFF)/cde_engine_ss.lib
+	ls -l $(HANDOFF)
+
+# Picture of the routed layout
+picture-route: $(RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/pictures
+	DEF=$(RESULTS)/6_final.def PICTURE=$(BUILD)/pictures/route_$(FLOW_VARIANT).png \
+	  LIBS_TECH_LEF=$(LIBS_TECH_LEF) LIBS_CELL_LEF=$(LIBS_CELL_LEF) LIBS_EXTRA_LEF=$(LIBS_EXTRA_LEF) \
+	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
+
+# Every stage from a clean build to GDS, the whole sign-off and our own checks.
+# The checks run even when sign-off fails, and either failing fails the target.
+SIGNOFF_OUT ?= $(BUILD)/signoff_full
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_full.log; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check: $(RESULTS)/3_place.odb

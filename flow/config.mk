@@ -62,3 +62,6 @@ export OR_SEED = 1
 # Cells of both Vt need fillers of their own implant.
 FILL_NAMES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 export FILL_CELLS = $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),$(FILL_NAMES)))
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl

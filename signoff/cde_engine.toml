@@ -52,3 +52,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Power from the workload run. The chip's bumps feed each rail on a 100 um
+# pitch: six sites, 3 x 2 about the die's centre at x = 38.7, 138.7, 238.7 and
+# y = 51.0, 151.0, each fed on the rail's nearest M9 strap.
+[power]
+workload = "test=workload"
+sources.VDD = [["M9", 29.28, 51.0], ["M9", 137.28, 51.0], ["M9", 245.28, 51.0],
+               ["M9", 29.28, 151.0], ["M9", 137.28, 151.0], ["M9", 245.28, 151.0]]
+sources.VSS = [["M9", 48.28, 51.0], ["M9", 134.68, 51.0], ["M9", 242.68, 51.0],
+               ["M9", 48.28, 151.0], ["M9", 134.68, 151.0], ["M9", 242.68, 151.0]]

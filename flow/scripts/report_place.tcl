@@ -37,8 +37,10 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {$::env(STAGE) eq "5_route"} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Routed stages are timed on their extracted wires. Without -for_timing the
+# extraction reaches the timer only through a SPEF, and timing would see no wires.
+if {[regexp {^[56]_} $::env(STAGE)]} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

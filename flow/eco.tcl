@@ -1,0 +1,95 @@
+# Hold ECO on the routed database, timed on parasitics extracted from its wires
+
+define_corners slow fast
+foreach lib [concat $::env(LIBS_SS) $::env(LIBS_MACRO)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(LIBS_FF) $::env(LIBS_MACRO)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Every net's pins and the places of their cells, to find the nets that a round touched
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+proc report_slack {label} {
+  puts "$label: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  report_tns -digits 1
+}
+
+proc cell_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_slack "Routed"
+report_checks -path_delay min -group_path_count 20 -format end -digits 1
+
+# Each round pads the ends under the margin, then routes again only the nets
+# whose pins changed or whose cells moved.
+set round 0
+while {[worst_slack -min] < $hold_margin && $round < $::env(ECO_ROUNDS)} {
+  incr round
+  set before [net_shapes $block]
+  set cells [cell_count $block]
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  detailed_placement
+  check_placement
+
+  set after [net_shapes $block]
+  set touched 0
+  dict for {name pins} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $pins} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "ECO round $round: [expr {[cell_count $block] - $cells}] cells added, $touched routed nets opened"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(REPORTS)/5_eco_drc_$round.rpt -verbose 1
+  filler_placement {FILLER* DECAP*}
+  global_connect
+  check_placement
+
+  extract_parasitics -for_timing -ext_model_file $rules
+  report_slack "After round $round"
+}
+
+report_checks -path_delay min -group_path_count 20 -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+write_db $::env(RESULTS)/5_eco.odb
