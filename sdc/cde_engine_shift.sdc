@@ -23,6 +23,12 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
 set_case_analysis 1 [get_ports scan_en] ;# clock gates open, flops shift
 set_case_analysis 1 [get_ports scan_mode] ;# reset synchronizers bypassed
 
+# The tester holds both resets released while it shifts. With the
+# synchronizers bypassed, a reset would otherwise reach the AXI outputs,
+# which fall with cfg_rst_n, through logic alone within the port budgets.
+set_case_analysis 1 [get_ports core_rst_n] ;# released during shift
+set_case_analysis 1 [get_ports cfg_rst_n] ;# released during shift
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -37,12 +43,20 @@ set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional pins and resets
-# The tester holds the functional inputs and both resets, which reach the
-# flops through the bypassed synchronizers, and observes the outputs, at the
-# same budget as the scan pins.
-set held_inputs [get_ports {core_rst_n cfg_rst_n in_valid in_start in_sample[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+# The tester holds the functional inputs and both resets and observes the
+# outputs, at the same budget as the scan pins. The AXI pins count from
+# cfg_clk, whose registers drive and take them.
+set held_inputs [get_ports {core_rst_n in_valid in_start in_sample[*]}]
 set_input_delay {*}$core_outside -max 5000 $held_inputs
 set_input_delay {*}$core_outside -min 0 $held_inputs
-set observed_outputs [get_ports {in_accept out_valid out_start out_sample[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set observed_outputs [get_ports {in_accept out_valid out_start out_sample[*]}]
 set_output_delay {*}$core_outside -max 5000 $observed_outputs
 set_output_delay {*}$core_outside -min 0 $observed_outputs
+
+set cfg_outside [at_mean_arrival cfg_clk]
+set axi_inputs [get_ports {cfg_rst_n s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay {*}$cfg_outside -max 5000 $axi_inputs
+set_input_delay {*}$cfg_outside -min 0 $axi_inputs
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_output_delay {*}$cfg_outside -max 5000 $axi_outputs
+set_output_delay {*}$cfg_outside -min 0 $axi_outputs
