@@ -81,7 +81,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $source
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set source [odb::dbNet_create $block "scan_lockup_$chain"]
+      set source [odb::dbNet_create $block "scan_lockup_q_$chain"]
       [$latch findITerm Q] connect $source
       incr latches
     }
