@@ -55,10 +55,27 @@ output_ns = [0.0, 5.0]
 
 # Power from the workload run. The chip's bumps feed each rail on a 100 um
 # pitch: six sites, 3 x 2 about the die's centre at x = 38.7, 138.7, 238.7 and
-# y = 51.0, 151.0, each fed on the rail's nearest M9 strap.
+# y = 51.0, 151.0. Each bump is taken as a 16 um pad that joins every M9 strap
+# of its rail under it, fed at the pad's centre line and 6 um above and below.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 29.28, 51.0], ["M9", 137.28, 51.0], ["M9", 245.28, 51.0],
-               ["M9", 29.28, 151.0], ["M9", 137.28, 151.0], ["M9", 245.28, 151.0]]
-sources.VSS = [["M9", 48.28, 51.0], ["M9", 134.68, 51.0], ["M9", 242.68, 51.0],
-               ["M9", 48.28, 151.0], ["M9", 134.68, 151.0], ["M9", 242.68, 151.0]]
+sources.VDD = [
+  ["M9", 32.08, 45.0], ["M9", 32.08, 51.0], ["M9", 32.08, 57.0], ["M9", 38.08, 45.0], ["M9", 38.08, 51.0], ["M9", 38.08, 57.0],
+  ["M9", 44.08, 45.0], ["M9", 44.08, 51.0], ["M9", 44.08, 57.0], ["M9", 32.08, 145.0], ["M9", 32.08, 151.0], ["M9", 32.08, 157.0],
+  ["M9", 38.08, 145.0], ["M9", 38.08, 151.0], ["M9", 38.08, 157.0], ["M9", 44.08, 145.0], ["M9", 44.08, 151.0], ["M9", 44.08, 157.0],
+  ["M9", 134.08, 45.0], ["M9", 134.08, 51.0], ["M9", 134.08, 57.0], ["M9", 140.08, 45.0], ["M9", 140.08, 51.0], ["M9", 140.08, 57.0],
+  ["M9", 146.08, 45.0], ["M9", 146.08, 51.0], ["M9", 146.08, 57.0], ["M9", 134.08, 145.0], ["M9", 134.08, 151.0], ["M9", 134.08, 157.0],
+  ["M9", 140.08, 145.0], ["M9", 140.08, 151.0], ["M9", 140.08, 157.0], ["M9", 146.08, 145.0], ["M9", 146.08, 151.0], ["M9", 146.08, 157.0],
+  ["M9", 236.08, 45.0], ["M9", 236.08, 51.0], ["M9", 236.08, 57.0], ["M9", 242.08, 45.0], ["M9", 242.08, 51.0], ["M9", 242.08, 57.0],
+  ["M9", 236.08, 145.0], ["M9", 236.08, 151.0], ["M9", 236.08, 157.0], ["M9", 242.08, 145.0], ["M9", 242.08, 151.0], ["M9", 242.08, 157.0],
+]
+sources.VSS = [
+  ["M9", 35.08, 45.0], ["M9", 35.08, 51.0], ["M9", 35.08, 57.0], ["M9", 41.08, 45.0], ["M9", 41.08, 51.0], ["M9", 41.08, 57.0],
+  ["M9", 35.08, 145.0], ["M9", 35.08, 151.0], ["M9", 35.08, 157.0], ["M9", 41.08, 145.0], ["M9", 41.08, 151.0], ["M9", 41.08, 157.0],
+  ["M9", 131.08, 45.0], ["M9", 131.08, 51.0], ["M9", 131.08, 57.0], ["M9", 137.08, 45.0], ["M9", 137.08, 51.0], ["M9", 137.08, 57.0],
+  ["M9", 143.08, 45.0], ["M9", 143.08, 51.0], ["M9", 143.08, 57.0], ["M9", 131.08, 145.0], ["M9", 131.08, 151.0], ["M9", 131.08, 157.0],
+  ["M9", 137.08, 145.0], ["M9", 137.08, 151.0], ["M9", 137.08, 157.0], ["M9", 143.08, 145.0], ["M9", 143.08, 151.0], ["M9", 143.08, 157.0],
+  ["M9", 233.08, 45.0], ["M9", 233.08, 51.0], ["M9", 233.08, 57.0], ["M9", 239.08, 45.0], ["M9", 239.08, 51.0], ["M9", 239.08, 57.0],
+  ["M9", 245.08, 45.0], ["M9", 245.08, 51.0], ["M9", 245.08, 57.0], ["M9", 233.08, 145.0], ["M9", 233.08, 151.0], ["M9", 233.08, 157.0],
+  ["M9", 239.08, 145.0], ["M9", 239.08, 151.0], ["M9", 239.08, 157.0], ["M9", 245.08, 145.0], ["M9", 245.08, 151.0], ["M9", 245.08, 157.0],
+]
