@@ -51,7 +51,7 @@ $(NETLIST): $(LIBS_MK) $(RTL_FILES) sdc/cde_engine_func.sdc tools/synth.tcl
 
 # Floorplan: outline, macros, taps, power grid, scan flops
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
+$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/reset_bypass.tcl \
     flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v

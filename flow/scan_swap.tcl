@@ -36,3 +36,5 @@ foreach inst [$block getInsts] {
     error "flop [$inst getName] ($master) has no scan twin"
   }
 }
+
+source [file join [file dirname [info script]] reset_bypass.tcl]
