@@ -84,6 +84,113 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# Port flops near the mean arrival
+# A port flop on a late or early leaf spends the pin budget, and sign-off
+# allows a port register 5% of the period from the mean. Each port flop more
+# than 20 ps off at the slow corner moves to the leaf within 40 um, under the
+# same clock gate, whose registers come closest to the mean.
+proc late_arrival {pin} {
+  with_output_to_variable report {report_arrival -scene slow $pin}
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc clock_root {net} {
+  set inverted 0
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port $inverted]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list none $inverted]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list [$driver getName] $inverted]
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set mean [mean_clock_arrival core_clk slow]
+set port_pins [concat \
+  [get_pins -of_objects [get_cells -of_objects [get_fanout -from [get_ports {in_valid in_start in_sample[*]}] -endpoints_only -flat]] -filter "name == CLK"] \
+  [get_pins -of_objects [get_cells -of_objects [get_fanin -to [get_ports {in_accept out_valid out_start out_sample[*]}] -startpoints_only -flat]] -filter "name == CLK"]]
+set leaves {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  lassign [split [get_full_name $pin] /] inst_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] $pin
+  }
+}
+set leaf_times {}
+dict for {name pin} $leaves {
+  set net [$block findNet $name]
+  set time [late_arrival $pin]
+  if {$time eq ""} {
+    continue
+  }
+  set driver_place {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_place [[$iterm getInst] getLocation]
+    }
+  }
+  if {$driver_place ne ""} {
+    lappend leaf_times [list $net $time $driver_place [clock_root $net]]
+  }
+}
+
+set units [$block getDbUnitsPerMicron]
+set moved 0
+foreach pin $port_pins {
+  set time [late_arrival $pin]
+  if {$time eq "" || abs($time - $mean) <= 20.0} {
+    continue
+  }
+  lassign [split [get_full_name $pin] /] inst_name
+  set flop [$block findInst $inst_name]
+  set own [[$flop findITerm CLK] getNet]
+  set root [clock_root $own]
+  lassign [$flop getLocation] x y
+  set best $own
+  set best_time $time
+  foreach leaf $leaf_times {
+    lassign $leaf net leaf_time place leaf_root
+    lassign $place leaf_x leaf_y
+    set reach [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($units)}]
+    if {$leaf_root eq $root && $reach <= 40.0 && abs($leaf_time - $mean) < abs($best_time - $mean) - 10.0} {
+      set best $net
+      set best_time $leaf_time
+    }
+  }
+  if {$best ne $own} {
+    [$flop findITerm CLK] connect $best
+    puts [format "Port flop %s: %.1f ps from the mean, moved to %s at %.1f ps" $inst_name [expr {$time - $mean}] [$best getName] [expr {$best_time - $mean}]]
+    incr moved
+  }
+}
+if {$moved > 0} {
+  read_sdc $::env(PROJECT_SDC)
+  estimate_parasitics -placement
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
