@@ -124,7 +124,8 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-puts "Placed instances: [expr {$count + $taps}] ($count without $taps taps; $fillers fillers apart)"
+puts "Placed instances: [expr {$count + $taps}] ($count without $taps taps)"
+puts "Fillers and decaps: $fillers"
 report_design_area
 
 if {$failures > 0} {
