@@ -130,7 +130,7 @@ handoff: $(RESULTS)/6_final.gds vt-mix
 # Picture of the routed layout
 picture-route: $(RESULTS)/6_final.gds
 	mkdir -p $(BUILD)/pictures
-	DEF=$(RESULTS)/6_final.def PICTURE=$(BUILD)/pictures/route_$(FLOW_VARIANT).png \
+	DEF=$(RESULTS)/6_final.def PICTURE=$(BUILD)/pictures/route_$(FLOW_VARIANT).png HIDE_SIGNALS=1 \
 	  LIBS_TECH_LEF=$(LIBS_TECH_LEF) LIBS_CELL_LEF=$(LIBS_CELL_LEF) LIBS_EXTRA_LEF=$(LIBS_EXTRA_LEF) \
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
@@ -143,7 +143,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) check checks || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design

@@ -6,9 +6,14 @@ read_lef $::env(LIBS_EXTRA_LEF)
 read_lef $::env(LIBS_MACRO_LEF)
 read_def $::env(DEF)
 
-# Cells and pins over the macros, without the supply mesh
+# Cells and pins over the macros, without the supply mesh; a routed layout
+# also leaves out its signal wires, so that its clock tree shows
 set options {}
-foreach option {Nets/Power Nets/Ground} {
+set hidden {Nets/Power Nets/Ground}
+if {[info exists ::env(HIDE_SIGNALS)]} {
+  lappend hidden Nets/Signal
+}
+foreach option $hidden {
   lappend options -display_option [list $option false]
 }
 save_image -resolution 0.4 {*}$options $::env(PICTURE)
