@@ -150,24 +150,35 @@ Power grid
      - 5.4
    * - M8
      - horizontal straps, 1 um apart
-     - 1.6
-     - 21.6
+     - 2.0
+     - 6.0
    * - M9
      - vertical straps, 1 um apart, the block's supply pins
-     - 1.6
-     - 21.6
+     - 2.0
+     - 6.0
 
 The M2 rails join the M5 straps and the M5 straps join M8 through via stacks.
-The M5 straps also cross the macros and join their M4 supply rails. M8 and M9
-are joined with a cut pitch of 0.114 um, because the default via array breaks
-the deck's via spacing there. The flow checks after the grid is built that
-every supply shape of VDD and VSS is connected, and after placement that every
-cell's supply pins are.
+The M5 straps also cross the macros and join their M4 supply rails. The chip
+feeds M9 from bumps 100 um apart, so M8 and M9 carry the current sideways over
+tens of microns. They take as much metal as the rules allow: 2 um is the
+largest M8 width, and straps of 1 um and more need 1 um between them, which
+gives a VDD and VSS pair every 6 um and covers two thirds of each layer.
 
-Integration note. The chip feeds the block's M9 straps from bumps, and the
-static drop budget (3% per rail) assumes feed points on a 100 um pitch on each
-rail. M9 is thin, so a bump's footprint on the straps matters; the block's own
-share of the drop will be given here once the routed design has been analysed.
+Two via rules shape the stacks. The M5 to M8 stacks keep their cuts 78 nm
+apart, because V6 needs 45 nm between cuts, and at most four rows high, so
+that their M6 landing stays under M6's largest vertical width of 640 nm where
+they cross a 2 um M8 strap. M8 and M9 are joined with a cut pitch of 0.114 um,
+because the default via array breaks the deck's via spacing there. The flow
+checks after the grid is built that every supply shape of VDD and VSS is
+connected, and after placement that every cell's supply pins are.
+
+Integration note. The static drop budget (3% per rail) is analysed with the
+block fed from the chip's bumps on a 100 um pitch on each rail: six bump sites,
+3 x 2 about the die's centre (x = 38.7, 138.7 and 238.7 um, y = 51.0 and
+151.0 um). Each bump is taken as a 16 um pad that joins every M9 strap of its
+rail under it. The drop that sign-off reads with these feed points is given in
+``runs/signoff_full.rst``. A chip that feeds the block on a coarser pitch, or
+through one point a bump, must add the difference to its own share.
 
 Clocking of the layout
 ----------------------
@@ -184,10 +195,34 @@ builder would otherwise give the ten macros a tree of their own, clocked well
 before their flops. Afterwards each macro is hung on the net one buffer above
 the leaf that clocks its address flops, so it sees the clock a little before
 its input flops. That serves the macro's 50 ps input hold, and the read path,
-whose register stands beside the read pins, has the time to pay for it. Once
-the tree is built the constraints are read again, so that the port delays
-count from the mean clock arrival at the registers, and setup and hold are
-repaired at the slow and fast corners.
+whose register stands beside the read pins, has the time to pay for it. A
+clock gate that the tree builder has given more than 12 leaf buffers (the
+tree of u_ct3 down its column, for example) gets one buffer above each half of
+them, split by height, because the gate's output net would otherwise exceed
+its capacitance limit. Once the tree is built the constraints are read again,
+so that the port delays count from the mean clock arrival at the registers,
+and setup and hold are repaired at the slow and fast corners.
+
+The port flops must see the clock close to that mean, because the pin budgets
+count from it (sign-off allows 5% of the period). After placement every port
+flop more than 20 um from its pin is put back beside it, since the placer pulls
+flops with a wide fan-out, such as those of in_valid and in_start, into the
+core. After the tree, a port flop more than 20 ps from the mean at the slow
+corner is moved to a leaf under the same clock gate, within 40 um, whose
+registers are closer to the mean.
+
+Routing, ECO and final step
+---------------------------
+
+After detailed routing, the hold ECO (``make eco``, ``flow/eco.tcl``) times
+the routed database on parasitics extracted from its wires. Every end under
+10 ps of hold slack gets delay cells, with no other cell moved, and only the
+nets whose pins changed are routed again. The margin leaves room for the
+extraction of sign-off and for the chip's flat timing, which reads hold
+inside a block a few ps worse than the block alone. The final step
+(``make final``) writes the database, DEF, netlist and parasitics from the
+ECO's result and merges the GDS. ``make handoff`` writes the hand-off views
+under ``build/handoff``.
 
 Scan
 ----
@@ -198,7 +233,12 @@ flops of each clock domain are ordered along a serpentine over 5.4 um bands,
 core_clk flops first, and the order is cut into 8 chains of equal length. The
 one chain that passes from core_clk to cfg_clk flops does so through a lockup
 latch (DLLx1) on the launching clock. The reset synchronizer flops have
-asynchronous clears and have no scan twin, so they stay out of the chains. The
+asynchronous clears and have no scan twin, so they stay out of the chains.
+Synthesis builds each synchronizer's scan bypass as an OA222 that carries the
+consensus term of the mux. With scan_mode at 0 that term still joins the raw
+reset to the synchronizer's output through the cells, which the crossing
+check reads as an unsynchronized reset, so the floorplan step rebuilds each
+such mux as an OA22 from its two select terms. The
 placer's repair builds the scan_en buffer tree (largest fan-out 50).
 
 Checks
