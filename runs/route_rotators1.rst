@@ -61,3 +61,7 @@ branch, launched from u_core_regs (-35 ps). The flow has no repair after
 detailed routing yet, and the tree does not yet balance the ungated branch
 against the gated ones. Both are the next work on the clock tree, before
 sign-off's timing is run.
+
+Note that the hold and setup figures after routing above were timed without
+the routed wires, because the extraction had not reached the timer. Timed on
+them, the database of RTL 08b81c4 met hold by 4.2 ps (``eco_rotators1.rst``).

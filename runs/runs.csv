@@ -9,3 +9,8 @@ place_rotators1,08b81c4,1,placement,11.9,0.0,-6.3,0,,11449,70075,place_rotators1
 place_rotators2,08b81c4,2,placement,23.0,0.0,-6.7,0,,12040,74191,sizing.rst
 cts_rotators1,08b81c4,1,clock tree,7.4,0.0,5.1,,,,74760,route_rotators1.rst
 route_rotators1,08b81c4,1,detailed route,62.5,0.0,-45.9,0,0,,75988,route_rotators1.rst
+route_extracted,08b81c4,1,detailed route,41.2,0.0,4.2,0,0,,75988,eco_rotators1.rst
+eco_first,08b81c4,1,hold ECO,41.2,0.0,11.9,0,0,,77008,eco_rotators1.rst
+signoff_first,08b81c4,1,sign-off,-416.9,-13960,-79.1,0,13038,12024,77008,grid_rotators1.rst
+route_final,08b81c4,1,detailed route,27.8,0.0,8.7,0,0,,76020,signoff_full.rst
+eco_final,08b81c4,1,hold ECO,27.8,0.0,12.2,0,0,,77757,signoff_full.rst
