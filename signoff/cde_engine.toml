@@ -79,3 +79,10 @@ sources.VSS = [
   ["M9", 245.08, 45.0], ["M9", 245.08, 51.0], ["M9", 245.08, 57.0], ["M9", 233.08, 145.0], ["M9", 233.08, 151.0], ["M9", 233.08, 157.0],
   ["M9", 239.08, 145.0], ["M9", 239.08, 151.0], ["M9", 239.08, 157.0], ["M9", 245.08, 145.0], ["M9", 245.08, 151.0], ["M9", 245.08, 157.0],
 ]
+
+# Synthesis joined each of these first-frame markers with an equal marker flop
+# beside it; the equivalence checker proves the placed netlist equal to the RTL
+# with registers free (make equiv)
+[[retimed]]
+registers = ["u_fft_col.first", "u_fft_row.first", "u_ifft_row.first", "u_ifft_col.first", "u_twiddle.capture_first", "u_twiddle_conj.capture_first", "u_response.capture_first", "u_ct3.capture_first"]
+reason = "synthesis merged these frame markers with equal marker flops of the neighbouring pipeline stage; eqcheck proves the placed netlist equal to the RTL"
