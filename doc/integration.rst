@@ -100,7 +100,10 @@ Power
 
 The block's supply is VDD and VSS on the M9 straps of its grid. The chip feeds
 them from bumps on a 100 um pitch, and the block's IR analysis feeds each rail
-at points on that pitch. The 3% static drop of the specification is the drop
+at six bump sites on that pitch, each taken as a 16 um pad joining every M9
+strap of its rail under it (:doc:`floorplan` gives the sites). The static drop
+is then 1.54% on VDD and 1.44% on VSS at the workload's power of 86.7 mW, an
+estimate because the SRAM power rests on its abstract model. The 3% static drop of the specification is the drop
 inside the block, and it adds to the drop in the chip's grid above it, so the
 chip must keep its own share within what is left of its total budget. Each SRAM
 is counted at 4 mW at full activity, from its abstract model.
