@@ -85,4 +85,4 @@ sources.VSS = [
 # with registers free (make equiv)
 [[retimed]]
 registers = ["u_fft_col.first", "u_fft_row.first", "u_ifft_row.first", "u_ifft_col.first", "u_twiddle.capture_first", "u_twiddle_conj.capture_first", "u_response.capture_first", "u_ct3.capture_first"]
-reason = "synthesis merged these frame markers with equal marker flops of the neighbouring pipeline stage; eqcheck proves the placed netlist equal to the RTL"
+reason = "synthesis merged these frame markers with equal marker flops of the neighbouring pipeline stage; the equivalence checker proves the placed netlist equal to the RTL"
