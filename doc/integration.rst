@@ -3,8 +3,8 @@ Integration notes
 
 The engine is one hardened block, cde_engine, that the receiver DSP places 256
 times. These notes give what the chip needs to place, clock, power and test
-it. Ports and registers are in :doc:`interface`, and the outline, pins and
-grid in :doc:`floorplan`.
+it. Ports and registers are in ``doc/interface.rst``, and the outline, pins
+and grid in ``doc/floorplan.rst``.
 
 Views
 -----
@@ -101,7 +101,7 @@ Power
 The block's supply is VDD and VSS on the M9 straps of its grid. The chip feeds
 them from bumps on a 100 um pitch, and the block's IR analysis feeds each rail
 at six bump sites on that pitch, each taken as a 16 um pad joining every M9
-strap of its rail under it (:doc:`floorplan` gives the sites). The static drop
+strap of its rail under it (``doc/floorplan.rst`` gives the sites). The static drop
 is then 1.54% on VDD and 1.44% on VSS at the workload's power of 86.7 mW, an
 estimate because the SRAM power rests on its abstract model. The 3% static drop of the specification is the drop
 inside the block, and it adds to the drop in the chip's grid above it, so the

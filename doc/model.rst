@@ -109,7 +109,7 @@ deviations still fit in 10 bits. Output rounding alone then limits the SQNR to
 Both forward FFTs halve every stage. A complex magnitude never grows through a
 halving butterfly or a rotation, so no forward stage can saturate for any input
 (every component stays below sqrt 2 x 2^16). With the shift of 15, a response
-with |H(k)| up to 2^15 can't saturate the multiply either, and a full-scale
+with a response magnitude up to 2^15 can't saturate the multiply either, and a full-scale
 tone passes the engine without saturation. The inverse FFTs grow from the small spectrum
 back to the output level, and the two halvings at the start of the column IFFT
 keep its last stage about 8 dB below the limit. SCALE 0x5550FF, which halves

@@ -10,7 +10,7 @@ corner turn drops the overlap, so 4,096 minus the overlap samples leave per
 block. The receiver DSP carries 256 copies, so the engine is hardened once, as
 one flat block, on ASAP7 with RVT and LVT cells only.
 
-The ports, registers and block protocol are given in :doc:`interface`. This
+The ports, registers and block protocol are given in ``doc/interface.rst``. This
 document covers the data path, its arithmetic, the memories, clocks and resets,
 the floorplan and the budgets.
 
@@ -349,7 +349,7 @@ Each domain has its own reset, core_rst_n and cfg_rst_n, asserted asynchronously
 and released through the synchronizer cde_reset_sync. Control registers take the
 synchronized reset synchronously, because ASAP7 scan flops have no asynchronous
 reset. Data path registers have no reset. What a reset of each domain alone does
-is given in :doc:`interface`.
+is given in ``doc/interface.rst``.
 
 The modes are func and shift. In shift, scan_en and scan_mode are 1. scan_mode
 bypasses the reset synchronizers, and scan_en opens every clock gate through its

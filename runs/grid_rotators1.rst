@@ -1,5 +1,5 @@
 Power mesh and the first whole sign-off runs, ROTATORS = 1
-=========================================================
+==========================================================
 
 The first routed design carried the floorplan's mesh: M8 and M9 straps of
 1.6 um on a 21.6 um pitch, 7% of each layer for each rail. Before the first

@@ -1,5 +1,5 @@
 Whole sign-off of the routed design, ROTATORS = 1
-================================================
+=================================================
 
 The layout of RTL 08b81c4 was rebuilt from its floorplan with the flow of this
 commit (2 um M8/M9 mesh, reset bypass muxes without their consensus term, port
