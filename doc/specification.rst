@@ -10,9 +10,8 @@ corner turn drops the overlap, so 4,096 minus the overlap samples leave per
 block. The receiver DSP carries 256 copies, so the engine is hardened once, as
 one flat block, on ASAP7 with RVT and LVT cells only.
 
-The ports, registers and block protocol are given in ``doc/interface.rst``. This
-document covers the data path, its arithmetic, the memories, clocks and resets,
-the floorplan and the budgets.
+The ports, registers and block protocol are given in ``doc/interface.rst``, and
+the floorplan in ``doc/floorplan.rst``.
 
 Data path
 ---------
