@@ -16,3 +16,4 @@ route_final,08b81c4,1,detailed route,27.8,0.0,8.7,0,0,,76020,signoff_full.rst
 eco_final,08b81c4,1,hold ECO,27.8,0.0,12.2,0,0,,77757,signoff_full.rst
 signoff_final,08b81c4,1,sign-off,32.8,0.0,12.0,0,0,12087,77757,signoff_full.rst
 signoff_pass,08b81c4,1,sign-off,32.8,0.0,12.0,0,0,12087,77757,signoff_pass.rst
+make_signoff_clean,08b81c4,1,sign-off,32.8,0.0,12.0,0,0,12087,77757,signoff_pass.rst

@@ -69,3 +69,22 @@ report and stay as known weaknesses of the bench.
 
 The project's own misses are unchanged: the placed size (70,009 instances
 against about 50,000) stands in signoff/pending.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` then ran in a fresh clone of commit a1d4fa7, beside a copy of
+the locked limits, with an empty build folder. Synthesis to GDS took about five
+minutes, and the final DEF and netlist came out byte-identical to the ones
+signed off above, so the flow repeats exactly at its pinned thread count. The
+whole sign-off on that rebuild ended ``SIGNOFF PASS cde_engine: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``. The project's own
+checks that followed passed (floorplan and scan targets, scan shift through
+all eight chains on the placed and final netlists, four-state reset check, Vt
+mix with no SLVT cell, clock report) except the placed size, which ended the
+target:
+
+.. code-block:: text
+
+   placed instances 70,009 (65,569 and 4,440 taps), target about 50,000 (at most 55,000), 140% of it
+   FAIL place summary: 70,009 placed instances, over 55,000
