@@ -11,6 +11,7 @@ module cde_core_registers
   input  logic        cfg_rst_n,
 
   input  logic        idle,
+  output logic        settings_stale,
   input  logic        accepted_event,
   input  logic        refused_event,
   input  logic        gap_event,
@@ -54,6 +55,20 @@ module cde_core_registers
       overlap <= overlap_setting;
       scale <= scale_setting;
       shift <= shift_setting;
+    end
+  end
+
+  // After a cfg reset the registers hold their reset values, while blocks in
+  // flight keep the copies they were accepted with. Block-starts are refused
+  // until the engine has been idle once, which loads the copies from the
+  // registers again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settings_stale <= 1'b0;
+    end else if (!cfg_rst_n) begin
+      settings_stale <= 1'b1;
+    end else if (idle) begin
+      settings_stale <= 1'b0;
     end
   end
 

@@ -73,8 +73,10 @@ module cde_corner_turn (
     end
   end
 
-  // frames follow each other every 4,096 cycles
-  frame_period: assert property (@(posedge clk) !(run && capture_first && started && next_index != 12'd0));
+  // frames follow each other every 4,096 cycles (checked while run is known
+  // to be high: in four-state simulation it is unknown until the reset
+  // synchronizer has flushed after power-up)
+  frame_period: assert property (@(posedge clk) !(run === 1'b1 && capture_first && started && next_index != 12'd0));
 
   // read position, LEAD samples ahead of the write
   logic [11:0] read_index;
@@ -110,8 +112,8 @@ module cde_corner_turn (
     read_word = {read_row, read_col[5:1]};
   end
 
-  // one access per bank and cycle
-  one_access_per_bank: assert property (@(posedge clk) !(run && active && read_valid && read_bank == write_bank));
+  // one access per bank and cycle, while run is known to be high
+  one_access_per_bank: assert property (@(posedge clk) !(run === 1'b1 && active && read_valid && read_bank == write_bank));
 
   // bank control flops
   logic [1:0] bank_enable;

@@ -51,19 +51,25 @@ module cde_engine
   // resets
   logic core_reset_n;
   logic cfg_reset_n;
+  logic cfg_port_reset_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic core_port_reset_n;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   cde_reset_sync u_core_reset (
-    .clk         (core_clk),
-    .reset_n_in  (core_rst_n),
-    .scan_mode   (scan_mode),
-    .reset_n_out (core_reset_n)
+    .clk           (core_clk),
+    .reset_n_in    (core_rst_n),
+    .scan_mode     (scan_mode),
+    .reset_n_early (core_port_reset_n),
+    .reset_n_out   (core_reset_n)
   );
 
   cde_reset_sync u_cfg_reset (
-    .clk         (cfg_clk),
-    .reset_n_in  (cfg_rst_n),
-    .scan_mode   (scan_mode),
-    .reset_n_out (cfg_reset_n)
+    .clk           (cfg_clk),
+    .reset_n_in    (cfg_rst_n),
+    .scan_mode     (scan_mode),
+    .reset_n_early (cfg_port_reset_n),
+    .reset_n_out   (cfg_reset_n)
   );
 
   logic core_in_reset;
@@ -77,6 +83,8 @@ module cde_engine
   logic            clock_enable;
   logic            idle;
   logic            enable;
+  logic            start_enable;
+  logic            settings_stale;
   logic            accepted_event;
   logic            refused_event;
   logic            gap_event;
@@ -87,7 +95,7 @@ module cde_engine
   cde_frame_control u_frame (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
-    .enable         (enable),
+    .enable         (start_enable),
     .in_valid       (in_valid),
     .in_start       (in_start),
     .in_sample      (in_sample),
@@ -102,6 +110,9 @@ module cde_engine
     .refused_event  (refused_event),
     .gap_event      (gap_event)
   );
+
+  // starts wait after a cfg reset until the copies follow the registers again
+  assign start_enable = enable & ~settings_stale;
 
   // data path clock gates
   logic ct0_clk;
@@ -480,6 +491,7 @@ module cde_engine
     .clk                 (cfg_clk),
     .config_clk          (config_clk),
     .rst_n               (cfg_reset_n),
+    .port_rst_n          (cfg_port_reset_n),
     .core_rst_n          (core_reset_n),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awaddr        (s_axi_awaddr),
@@ -527,6 +539,7 @@ module cde_engine
     .rst_n              (core_reset_n),
     .cfg_rst_n          (cfg_reset_n),
     .idle               (idle),
+    .settings_stale     (settings_stale),
     .accepted_event     (accepted_event),
     .refused_event      (refused_event),
     .gap_event          (gap_event),

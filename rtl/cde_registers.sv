@@ -9,6 +9,7 @@ module cde_registers
   input  logic        clk,
   input  logic        config_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        core_rst_n,
 
   input  logic        s_axi_awvalid,
@@ -332,13 +333,15 @@ module cde_registers
     end
   end
 
-  // ready, valid and read data drop as soon as the cfg reset asserts, so that
-  // no transfer completes on the first edge of the reset
-  assign s_axi_awready = awready_reg & rst_n;
-  assign s_axi_wready = wready_reg & rst_n;
-  assign s_axi_arready = arready_reg & rst_n;
-  assign s_axi_bvalid = bvalid_reg & rst_n;
-  assign s_axi_rvalid = rvalid_reg & rst_n;
-  assign s_axi_rdata = rdata_reg & {32{rst_n}};
+  // Ready, valid and read data drop with the early copy of the cfg reset,
+  // which falls with the pin, so that the slave shows no valid or ready while
+  // the reset is applied and no transfer completes on the edges before the
+  // registers take it. These AND gates feed only the output pins.
+  assign s_axi_awready = awready_reg & port_rst_n;
+  assign s_axi_wready = wready_reg & port_rst_n;
+  assign s_axi_arready = arready_reg & port_rst_n;
+  assign s_axi_bvalid = bvalid_reg & port_rst_n;
+  assign s_axi_rvalid = rvalid_reg & port_rst_n;
+  assign s_axi_rdata = rdata_reg & {32{port_rst_n}};
 
 endmodule

@@ -71,8 +71,10 @@ module cde_response (
     end
   end
 
-  // frames follow each other every 4,096 cycles
-  frame_period: assert property (@(posedge clk) !(run && capture_first && started && next_position != 12'd0));
+  // frames follow each other every 4,096 cycles (checked while run is known
+  // to be high: in four-state simulation it is unknown until the reset
+  // synchronizer has flushed after power-up)
+  frame_period: assert property (@(posedge clk) !(run === 1'b1 && capture_first && started && next_position != 12'd0));
 
   // bank control flops, shared by the stream and the access port
   logic [1:0] bank_enable;

@@ -63,8 +63,10 @@ module cde_twiddle #(
     end
   end
 
-  // frames follow each other every 4,096 cycles
-  frame_period: assert property (@(posedge clk) !(run && capture_first && started && position != LEAD_POSITION - 12'd1));
+  // frames follow each other every 4,096 cycles (checked while run is known
+  // to be high: in four-state simulation it is unknown until the reset
+  // synchronizer has flushed after power-up)
+  frame_period: assert property (@(posedge clk) !(run === 1'b1 && capture_first && started && position != LEAD_POSITION - 12'd1));
 
   // exponent b * bitrev6(j)
   logic [5:0] column;
