@@ -45,7 +45,8 @@
       "+test=enable_drain",
       "+test=saturation",
       "+test=response",
-      "+test=power_up"
+      "+test=power_up",
+      "+test=config_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,6 +36,9 @@ module cde_axi_master (
   realtime last_tick;
   int bready_delay;
   int rready_delay;
+  bit ready_held;
+  bit b_taken;
+  bit r_taken;
 
   initial begin
     errors = 0;
@@ -46,6 +49,9 @@ module cde_axi_master (
     last_tick = -1.0;
     bready_delay = 0;
     rready_delay = 0;
+    ready_held = 0;
+    b_taken = 0;
+    r_taken = 0;
     awvalid = 0;
     awaddr = 0;
     wvalid = 0;
@@ -73,6 +79,13 @@ module cde_axi_master (
     last_tick = $realtime;
   endtask
 
+  // Ready held high on both response channels between transfers too, or not
+  task automatic hold_ready(input bit value);
+    ready_held = value;
+    bready = value;
+    rready = value;
+  endtask
+
   // Requests start in the current tick when the caller is at one.
   task automatic align();
     if (last_tick != $realtime)
@@ -94,6 +107,14 @@ module cde_axi_master (
         fail("bvalid with no write outstanding");
       if (checking && rvalid && reads_open == 0)
         fail("rvalid with no read outstanding");
+      // a response is taken once: valid is low after the edge that took it,
+      // which shows when the master holds ready high
+      if (checking && !quiet && b_taken && bvalid)
+        fail("bvalid still high after the edge that took the write response");
+      if (checking && !quiet && r_taken && rvalid)
+        fail("rvalid still high after the edge that took the read response");
+      b_taken = bvalid && bready;
+      r_taken = rvalid && rready;
     end
   end
 
@@ -151,7 +172,7 @@ module cde_axi_master (
     seen = 0;
     first_response = 0;
     forever begin
-      bready = waited >= bready_delay;
+      bready = ready_held || waited >= bready_delay;
       if (bvalid) begin
         if (!seen)
           first_response = bresp;
@@ -180,7 +201,7 @@ module cde_axi_master (
         break;
       end
     end
-    bready = 0;
+    bready = ready_held;
   endtask
 
   task automatic do_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -230,7 +251,7 @@ module cde_axi_master (
     first_response = 0;
     data = 0;
     forever begin
-      rready = waited >= rready_delay;
+      rready = ready_held || waited >= rready_delay;
       if (rvalid) begin
         if (!seen)
           first_response = {rresp, rdata};
@@ -260,7 +281,7 @@ module cde_axi_master (
         break;
       end
     end
-    rready = 0;
+    rready = ready_held;
   endtask
 
   task automatic do_read(input logic [15:0] address, output logic [31:0] data, output int status);
@@ -312,8 +333,8 @@ module cde_axi_master (
       wstrb = data_open ? strobe : 4'h0;
       arvalid = read_open;
       araddr = read_open ? read_address : 16'h0;
-      bready = !address_open && !data_open && !write_done;
-      rready = !read_open && !read_done;
+      bready = ready_held || !address_open && !data_open && !write_done;
+      rready = ready_held || !read_open && !read_done;
       if (bready && bvalid) begin
         write_status = int'(bresp);
         write_tick = waited;
@@ -358,8 +379,8 @@ module cde_axi_master (
     wstrb = 0;
     arvalid = 0;
     araddr = 0;
-    bready = 0;
-    rready = 0;
+    bready = ready_held;
+    rready = ready_held;
     if (write_done && read_done && write_tick > read_tick)
       fail("the read was answered before the write presented with it");
   endtask

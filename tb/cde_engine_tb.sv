@@ -34,30 +34,33 @@ module cde_engine_tb;
   logic cfg_clk;
   logic core_rst_n;
   logic cfg_rst_n;
-  logic [2:0] core_history;
-  logic [2:0] cfg_history;
+  logic [4:0] core_history;
+  logic [4:0] cfg_history;
   logic core_quiet;
   logic cfg_quiet;
+  logic axi_quiet;
   logic checking;
 
-  // Each history holds the reset pin at the last three rising edges of its
-  // clock, newest in bit 0. The domain's flops are in reset whenever one of
-  // them is low: the pin asserts the synchronizer at once and its release
-  // takes two edges.
+  // Each history holds the reset pin at the last five rising edges of its
+  // clock, newest in bit 0. The pin clears the synchronizer's capture flops at
+  // once, and two more flops retime their output, so the domain's registers
+  // are in reset at an edge when the pin was low at one of the edges two to
+  // four back. The AXI outputs fall with the capture flops, so the slave shows
+  // no ready or valid while any of the five is low.
   initial begin
     period_ns = 1.176;
     void'($value$plusargs("period_ns=%f", period_ns));
     cycle = 0;
     core_clk = 0;
     cfg_clk = 0;
-    core_history = 3'b000;
-    cfg_history = 3'b000;
+    core_history = 5'b00000;
+    cfg_history = 5'b00000;
     forever begin
       #(period_ns / 2.0);
       cycle = cycle + 1;
-      core_history = {core_history[1:0], core_rst_n};
+      core_history = {core_history[3:0], core_rst_n};
       if (!cfg_clk)
-        cfg_history = {cfg_history[1:0], cfg_rst_n};
+        cfg_history = {cfg_history[3:0], cfg_rst_n};
       core_clk = 1;
       cfg_clk = !cfg_clk;
       #(period_ns / 2.0);
@@ -65,8 +68,9 @@ module cde_engine_tb;
     end
   end
 
-  assign core_quiet = core_history != 3'b111;
-  assign cfg_quiet = cfg_history != 3'b111;
+  assign core_quiet = core_history[4:2] != 3'b111;
+  assign cfg_quiet = cfg_history[4:2] != 3'b111;
+  assign axi_quiet = cfg_history != 5'b11111;
 
   // Engine
   logic in_valid;
@@ -137,7 +141,7 @@ module cde_engine_tb;
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .checking(checking),
-    .quiet(cfg_quiet),
+    .quiet(axi_quiet),
     .awvalid(s_axi_awvalid),
     .awaddr(s_axi_awaddr),
     .awready(s_axi_awready),
@@ -340,7 +344,7 @@ module cde_engine_tb;
   bit random_starts;
   longint last_start;
   longint start_cycles[$];
-  logic [2:0] start_histories[$];
+  logic [4:0] start_histories[$];
   int blocks_started;
   longint accept_due[$];
 
@@ -876,29 +880,79 @@ module cde_engine_tb;
       fail("the gaps case does not expect GAP");
   endtask
 
+  // A response write of word 7 with the core reset pin falling 20 ps before
+  // the rising core_clk edge that follows the write's awvalid by phase + 1
+  // cycles. The write ends with OKAY and is written, or with SLVERR, written
+  // or not, and the bus never hangs. Returns the ending as a bit mask: 1 for
+  // OKAY, 2 for SLVERR.
+  task automatic pending_write_reset(input int phase, inout logic [31:0] word, output int ending);
+    logic [31:0] changed;
+    logic [31:0] data;
+    int status;
+    int read_status;
+
+    changed = ~response_words[7][31:0] ^ 32'(phase + 1);
+    fork
+      u_axi.write(RESPONSE + 16'(4 * 7), changed, 4'hF, status);
+      begin
+        @(posedge s_axi_awvalid);
+        #((phase + 0.5) * period_ns - 0.02);
+        core_rst_n = 0;
+      end
+    join
+    ending = status == OKAY ? 1 : status == SLVERR ? 2 : 0;
+    if (ending == 0)
+      fail($sformatf("a response write cut by a core reset at phase %0d gave %s", phase,
+                     response_name(status)));
+    wait_cycles(6);
+    check_status(1, 0);
+
+    // release so that the reset ends at a rising cfg_clk edge, and read the
+    // word in the first cfg_clk cycle after it
+    u_axi.tick();
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+    u_axi.tick();
+    u_axi.tick();
+    if (core_history != 5'b01111)
+      fail("the core reset release is not where the bench placed it");
+    u_axi.read(RESPONSE + 16'(4 * 7), data, read_status);
+    if (read_status != OKAY || data != changed && (status == OKAY || data != word))
+      fail($sformatf("a response write ending %s at phase %0d left %h (%s), before %h, written %h",
+                     response_name(status), phase, data, response_name(read_status), word, changed));
+    word = data;
+  endtask
+
   task automatic run_core_reset();
     int status;
-    logic [31:0] changed;
+    logic [31:0] word;
     longint released;
     int first_traffic;
     int first_after;
+    int ending;
+    int endings;
 
     load_case("workload");
     load_response();
     configure(case_overlap, case_scale, case_shift);
     set_enable(1);
 
-    // a response write still waiting for the core domain when the core reset
-    // asserts, then accesses during the reset
-    changed = ~response_words[7][31:0];
-    u_axi.write_request(RESPONSE + 16'(4 * 7), changed, 4'hF, 0, 0, status);
-    #(period_ns / 4.0);
-    core_rst_n = 0;
-    if (status == OKAY)
-      u_axi.write_response(status);
-    if (status != SLVERR)
-      fail($sformatf("a response write pending at the core reset gave %s", response_name(status)));
-    wait_cycles(4);
+    // core resets at eight phases, at both kinds of core_clk edge, around a
+    // response write that waits for the core domain; the phases must give
+    // both endings
+    word = response_words[7][31:0];
+    endings = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      pending_write_reset(phase, word, ending);
+      endings |= ending;
+    end
+    if (endings != 3)
+      fail($sformatf("the core reset phases gave endings %0d, not both OKAY and SLVERR", endings));
+    write_register(RESPONSE + 16'(4 * 7), response_words[7][31:0], 4'hF, OKAY);
+
+    // accesses during a core reset
+    drive_core_reset(0);
+    wait_cycles(6);
     check_status(1, 0);
     check_register(STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET);
     check_register(ACCEPTED, 0);
@@ -912,7 +966,8 @@ module cde_engine_tb;
     #(period_ns / 4.0);
     core_rst_n = 1;
     u_axi.tick();
-    if (core_history != 3'b011)
+    u_axi.tick();
+    if (core_history != 5'b01111)
       fail("the core reset release is not where the bench placed it");
     check_register(RESPONSE + 16'(4 * 7), response_words[7][31:0]);
     check_register(RESPONSE + 16'(4 * 8), response_words[8][31:0]);
@@ -940,8 +995,21 @@ module cde_engine_tb;
     write_register(RESPONSE + 16'(4 * 9), ~response_words[9][31:0], 4'hF, SLVERR);
     check_register(RESPONSE + 16'(4 * 9), 0, 0, SLVERR);
     wait_stream();
+
+    // the reset pin falls 20 ps before the cfg_clk edge after the awvalid of a
+    // STATUS write that clears nothing, while the engine runs: the write ends,
+    // with either response
     random_starts = 1;
-    drive_core_reset(0);
+    fork
+      u_axi.write(STATUS, 32'h0, 4'hF, status);
+      begin
+        @(posedge s_axi_awvalid);
+        #(1.5 * period_ns - 0.02);
+        core_rst_n = 0;
+      end
+    join
+    if (status != OKAY && status != SLVERR)
+      fail($sformatf("a STATUS write cut by a core reset gave %s", response_name(status)));
     wait_cycles(40);
     check_status(1, 0);
     check_register(STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET);
@@ -952,10 +1020,10 @@ module cde_engine_tb;
     drive_core_reset(1);
     released = cycle;
     first_after = blocks_started;
-    queue_block(6, 1, released + 2);
+    queue_block(6, 1, released + 4);
     queue_block(7, 1);
     wait_stream();
-    if (start_cycles[first_after] != released + 2 || start_histories[first_after] != 3'b011)
+    if (start_cycles[first_after] != released + 4 || start_histories[first_after] != 5'b01111)
       fail("the first block after the core reset did not start where the bench placed it");
     wait_stream();
     wait_idle();
@@ -987,7 +1055,7 @@ module cde_engine_tb;
     cfg_defaults();
     do
       u_axi.tick();
-    while (cfg_history != 3'b011);
+    while (cfg_history != 5'b01111);
     check_register(CTRL, 0);
     check_register(OVERLAP, overlap);
     check_register(SCALE, scale);
@@ -1010,7 +1078,7 @@ module cde_engine_tb;
     cfg_defaults();
     do
       u_axi.tick();
-    while (cfg_history != 3'b011);
+    while (cfg_history != 5'b01111);
     check_register(RESPONSE + 16'(4 * 9), changed);
 
     // cfg reset while a write waits for its response, which must never come
@@ -1022,7 +1090,7 @@ module cde_engine_tb;
     drive_cfg_reset(1);
     do
       u_axi.tick();
-    while (cfg_history != 3'b011);
+    while (cfg_history != 5'b01111);
     u_axi.read(RESPONSE + 16'(4 * 9), data, status);
     if (status != OKAY || data != changed && data != ~changed)
       fail($sformatf("a write cut by the cfg reset left %h (%s), expected %h or %h", data,
@@ -1124,6 +1192,8 @@ module cde_engine_tb;
     check_status(0);
     wait_idle();
     check_registers();
+
+    handshake_resets();
   endtask
 
   function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
@@ -1297,6 +1367,9 @@ module cde_engine_tb;
     wait_stream();
     wait_idle();
     check_registers();
+
+    set_enable(0);
+    ready_held_accesses();
   endtask
 
   task automatic run_power_up();
@@ -1304,13 +1377,13 @@ module cde_engine_tb;
 
     released = cycle;
     load_case("workload");
-    queue_block(0, 0, released + 2);
+    queue_block(0, 0, released + 4);
     do
       u_axi.tick();
-    while (cfg_history != 3'b011);
+    while (cfg_history != 5'b01111);
     check_register(ID, ID_VALUE);
     wait_stream();
-    if (start_cycles[0] != released + 2 || start_histories[0] != 3'b011)
+    if (start_cycles[0] != released + 4 || start_histories[0] != 5'b01111)
       fail("the block after power-up did not start in the first cycle after the reset");
     wait_cycles(8);
     check_registers();
@@ -1321,6 +1394,165 @@ module cde_engine_tb;
     wait_stream();
     wait_idle();
     check_registers();
+  endtask
+
+  // A core reset alone, then a cfg reset alone with ENABLE set again before
+  // the engine drains, each while blocks run with settings other than the
+  // reset values. The blocks after each reset run with the registers' settings.
+  task automatic run_config_resets();
+    int first;
+
+    load_case("cfgreset");
+    load_response();
+    configure(case_overlap, case_scale, case_shift);
+    set_enable(1);
+
+    // a core reset alone: the copies come back from the registers, not from
+    // their reset values
+    first = blocks_started;
+    queue_block(0, 1, cycle + 10);
+    queue_block(1, 1);
+    wait_started(first + 2, 1000);
+    drive_core_reset(0);
+    wait_cycles(8);
+    drive_core_reset(1);
+    wait_cycles(8);
+    check_registers();
+    queue_block(2, 1, cycle + 10);
+    queue_block(3, 1);
+    wait_stream();
+    wait_idle();
+    check_registers();
+
+    // a cfg reset alone while blocks run back to back, and ENABLE set again
+    // at once: the registers read their reset values, and block-starts are
+    // refused until the engine has been idle once
+    first = blocks_started;
+    queue_block(0, 1, cycle + 10);
+    queue_block(1, 1);
+    queue_block(2, 0);
+    queue_block(3, 0);
+    wait_started(first + 2, 1000);
+    drive_cfg_reset(0);
+    repeat (8)
+      u_axi.tick();
+    drive_cfg_reset(1);
+    cfg_defaults();
+    do
+      u_axi.tick();
+    while (cfg_history != 5'b01111);
+    set_enable(1);
+    check_register(OVERLAP, overlap);
+    check_register(SCALE, scale);
+    check_register(SHIFT, shift);
+    wait_stream();
+    wait_idle();
+    check_registers();
+
+    // the case's settings again, for blocks accepted with them
+    configure(case_overlap, case_scale, case_shift);
+    queue_block(2, 1, cycle + 10);
+    queue_block(3, 1);
+    wait_stream();
+    wait_idle();
+    check_registers();
+  endtask
+
+  // Every kind of access with bready and rready held high throughout, so
+  // that a response given twice would be taken twice
+  task automatic ready_held_accesses();
+    logic [31:0] data;
+    int write_status;
+    int read_status;
+    int first;
+
+    u_axi.hold_ready(1);
+    check_registers();
+    configure(512, 32'h00AB_CDEF, 32'd3);
+    check_registers();
+    for (int k = 0; k < 16; k++)
+      write_register(RESPONSE + 16'(4 * k), response_words[k][31:0], 4'hF, OKAY);
+    check_response(0, 15, 1);
+    write_register(ID, 32'h0, 4'hF, SLVERR);
+    write_register(RESPONSE, 32'h0, 4'h3, SLVERR);
+    check_register(16'h0100, 32'h0, 32'h0, SLVERR);
+    clear_sticky(STATUS_SAT | STATUS_GAP | STATUS_REFUSED);
+    u_axi.write_and_read(SCALE, 32'h0012_3456, 4'hF, SCALE, write_status, data, read_status);
+    if (write_status != OKAY || read_status != OKAY || data != 32'h0012_3456)
+      fail($sformatf("write and read of SCALE with ready held gave %s, %s, %h",
+                     response_name(write_status), response_name(read_status), data));
+    scale = 32'h0012_3456;
+    u_axi.write_and_read(RESPONSE + 16'(4 * 20), response_words[20][31:0], 4'hF, RESPONSE + 16'(4 * 20),
+                         write_status, data, read_status);
+    if (write_status != OKAY || read_status != OKAY || data != response_words[20][31:0])
+      fail($sformatf("write and read of RESPONSE with ready held gave %s, %s, %h",
+                     response_name(write_status), response_name(read_status), data));
+    check_registers();
+
+    // a block with ready held, and the checks again after it
+    first = blocks_started;
+    configure(case_overlap, case_scale, case_shift);
+    set_enable(1);
+    queue_block(0, 1, cycle + 10);
+    wait_started(first + 1, 100);
+    check_status(0);
+    wait_stream();
+    wait_idle();
+    check_registers();
+    u_axi.hold_ready(0);
+    check_registers();
+  endtask
+
+  // Both handshake toggles at 1 after an odd number of requests, then a cfg
+  // reset alone while a block runs and has set SAT, once with the pin falling
+  // before a core_clk edge between cfg_clk edges and once before a cfg_clk
+  // edge. A cfg reset clears both toggles, so one STATUS write after it leaves
+  // both at 1. The block is the DC block that saturates exactly once, so SAT
+  // is not set again after the reset. No request may act twice: SAT stays
+  // set and the response memory keeps its words.
+  task automatic handshake_resets();
+    logic [31:0] data;
+    int status;
+    longint began;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      drive_cfg_reset(0);
+      repeat (4)
+        u_axi.tick();
+      drive_cfg_reset(1);
+      cfg_defaults();
+      do
+        u_axi.tick();
+      while (cfg_history != 5'b01111);
+      configure(case_overlap, 32'h0000_003F, 32'd20);
+      set_enable(1);
+      clear_sticky(STATUS_SAT | STATUS_GAP | STATUS_REFUSED);
+      queue_constant({10'd0, 10'd31}, dc_output({10'd0, 10'd31}, response_words[0][31:0], 20), -1,
+                     cycle + 10);
+      wait_started(blocks_started + 1, 0);
+      began = cycle;
+      do begin
+        wait_cycles(64);
+        u_axi.read(STATUS, data, status);
+      end while (status == OKAY && !data[8] && cycle < began + 4 * FRAME);
+      if (status != OKAY || !data[8])
+        fail($sformatf("the saturation block did not set SAT (STATUS %h, %s)", data, response_name(status)));
+      u_axi.tick();
+      #((phase + 0.25) * period_ns);
+      cfg_rst_n = 0;
+      repeat (6)
+        u_axi.tick();
+      drive_cfg_reset(1);
+      cfg_defaults();
+      do
+        u_axi.tick();
+      while (cfg_history != 5'b01111);
+      wait_stream();
+      wait_idle();
+      sticky_sat = 1;
+      check_registers();
+      check_response(0, FRAME - 1, 61);
+    end
   endtask
 
   task automatic load_defaults();
@@ -1352,6 +1584,7 @@ module cde_engine_tb;
         "enable_drain": run_enable_drain();
         "saturation": run_saturation();
         "response": run_response();
+        "config_resets": run_config_resets();
         default: fail({"unknown test ", test});
       endcase
     end

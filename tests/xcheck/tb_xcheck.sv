@@ -179,8 +179,10 @@ module tb_xcheck;
     cfg_rst_n = 1'b0;
     $asserton(0);
 
-    // known from the first cfg_clk edge in reset on
-    @(posedge cfg_clk);
+    // known from the third cfg_clk edge in reset on: each synchronizer's two
+    // retiming flops pass the reset to the registers on that edge of their
+    // clock (the third core_clk edge comes earlier)
+    repeat (3) @(posedge cfg_clk);
     @(negedge core_clk);
     checking = 1;
     repeat (RESET_CYCLES) @(posedge cfg_clk);
@@ -211,7 +213,7 @@ module tb_xcheck;
       $display("FAIL xcheck: %0d errors", errors);
       $error("xcheck failed");
     end else begin
-      $display("PASS xcheck: control outputs known from the first cfg_clk edge in reset on, 8 registers at their reset values");
+      $display("PASS xcheck: control outputs known from the third cfg_clk edge in reset on, 8 registers at their reset values");
     end
     $finish;
   end
