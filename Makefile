@@ -155,7 +155,8 @@ check: $(RESULTS)/3_place.odb
 	grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log
 
 # The checks must catch a bad floorplan (bank 1 of u_ct2 turned to face its
-# pair) and a constraint that matches nothing
+# pair), a constraint that matches nothing and a core reset that skips its
+# retiming flops
 check-bad: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECK_DIR)
 	RESULTS=$(RESULTS) BAD_DB=$(abspath $(CHECK_DIR))/bad.odb \
@@ -168,6 +169,13 @@ check-bad: $(RESULTS)/3_place.odb
 	  $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_bad.log 2>&1; then \
 	  echo "report_place passed a constraint that matches nothing"; exit 1; fi
 	grep -E "^FAIL" $(CHECK_DIR)/report_bad.log
+	RESULTS=$(RESULTS) BAD_DB=$(abspath $(CHECK_DIR))/reset_bad.odb \
+	  $(LAYOUT_BATCH) tests/cases/reset_bad/make_bad.tcl > $(CHECK_DIR)/make_reset_bad.log 2>&1 \
+	  || (tail -5 $(CHECK_DIR)/make_reset_bad.log; exit 1)
+	if CHECK_DB=$(CHECK_DIR)/reset_bad.odb SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/check_reset_paths.tcl > $(CHECK_DIR)/reset_paths_bad.log 2>&1; then \
+	  echo "check_reset_paths passed a core reset that skips its retiming flops"; exit 1; fi
+	grep -E "^(FAIL|reset_paths)" $(CHECK_DIR)/reset_paths_bad.log | tail -4
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(RESULTS)/3_place.odb
@@ -194,13 +202,14 @@ picture: $(RESULTS)/3_place.odb
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
 # Everything that CI runs: sign-off's source checks beside the layout through
-# placement, its own checks, the equivalence check and sign-off's early checks
+# placement, its own checks, the reset path check, the equivalence check and
+# sign-off's early checks
 ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
-	$(MAKE) unit > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
-	layout=0; $(MAKE) place check check-bad equiv early || layout=1; \
+	$(MAKE) unit review-bad > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
+	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \
 	wait $$unit_tests; unit=$$?; \
 	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log; \

@@ -1,4 +1,4 @@
-# Checks of our own beside sign-off: scan shift, four-state reset, Vt mix, clock tree, placed size
+# Checks of our own beside sign-off: scan shift, four-state reset, reset paths, Vt mix, clock tree, placed size
 
 include tools/sim.mk
 
@@ -10,14 +10,42 @@ CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_2
 LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
 MODEL_DEFAULTS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import cde_model as m; print("+scale=%06X +shift=%X" % (m.SCALE_DEFAULT, m.SHIFT_DEFAULT))')
 
-.PHONY: checks checks-bad scan-sim xcheck vt-mix clock-report place-summary unit
+.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary unit
 
 # Model self-checks and the unit benches
 unit:
 	python3 model/test_model.py
 	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
 
-checks: scan-sim xcheck vt-mix clock-report place-summary
+checks: scan-sim xcheck reset-paths vt-mix clock-report place-summary
+
+# The top-level bench must fail each broken copy of the RTL that
+# tests/review/make_variant.py writes for the second review's cases, in the
+# run that covers the case: its verdict line must read BENCH FAIL. A variant
+# that doesn't build or run to its verdict fails the target too.
+REVIEW_DIR := $(BUILD)/review
+BENCH_FILES := tb/cde_axi_master.sv tb/cde_scoreboard.sv tb/cde_engine_tb.sv
+review-bad:
+	mkdir -p $(REVIEW_DIR)
+	for case in stale:config_resets bvalid:response mask:saturation; do \
+	  kind=$${case%%:*}; test=$${case#*:}; dir=$(REVIEW_DIR)/$$kind; \
+	  python3 tests/review/make_variant.py $$kind rtl $$dir || exit 1; \
+	  $(call SIM_RUN,cde_engine_tb) $$dir/cde_pkg.sv $$(ls $$dir/*.sv | grep -v cde_pkg.sv) \
+	    $$dir/models/ICGx1_ASAP7_75t_R.sv $$dir/models/fakeram7_2048x39.v $(BENCH_FILES) +test=$$test \
+	    > $$dir.log 2>&1; \
+	  if grep -q "^BENCH PASS" $$dir.log; then echo "review-bad: the bench passed the $$kind variant in test=$$test"; exit 1; fi; \
+	  grep -q "^BENCH FAIL" $$dir.log || { echo "review-bad: the $$kind variant did not reach a verdict"; tail -5 $$dir.log; exit 1; }; \
+	  echo "review-bad, $$kind variant, test=$$test:"; grep -m3 "^ERROR" $$dir.log | sed 's/^/  /'; \
+	done
+
+# Reset pins reach only their synchronizers, in functional mode, on the placed
+# database (its bad input is in check-bad)
+reset-paths: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(RESULTS)/3_place.odb SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/check_reset_paths.tcl > $(CHECK_DIR)/reset_paths.log 2>&1 \
+	  || (grep -E "^(FAIL|reset_paths)" $(CHECK_DIR)/reset_paths.log; exit 1)
+	grep -E "^reset_paths" $(CHECK_DIR)/reset_paths.log
 
 # Cell models: the kit ships RVT only, and LVT cells differ in name alone
 $(CHECKS)/cells/asap7_rvt.v:
