@@ -112,3 +112,80 @@ are named as in ``design.json`` (for example ``test=workload``).
      - low
      - The sign-off configuration lists the pair under related_clocks.
      - Sign-off crossings check (``signoff run``, logic group).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave four more cases,
+found on paper. Each now has a directed test, an assertion or a timing check,
+run on the design as it stands; the last column says what the run showed. The
+bench runs were also built on the RTL before the fixes and on broken copies of
+it, to see each test fail where the case holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome and fix
+     - Covered by
+   * - DR-13
+     - A reset pin asserted just before a clock edge reached every control
+       register's D input, the clock gate enables, ENABLE and the AXI state
+       machine straight from the synchronizer's capture flops, with no launch
+       edge, so some flops could take it and others not, and the ports could go
+       metastable. RTL simulation can't show it.
+     - high
+     - Held, and fixed: two plain flops retime each synchronizer's output, and
+       registers, handshake ends and clock gates take only the retimed reset.
+       Only the AXI output AND gates keep the early copy, so the slave shows
+       no valid or ready while the reset is applied.
+     - Reset path check on the placed database (``make reset-paths``, in CI),
+       which fails on a database whose core reset skips the retiming flops
+       (``make check-bad``); sign-off timing of the retimed reset paths; bench
+       run ``test=core_reset`` (a response write with the reset pin falling
+       20 ps before each of eight edges, a STATUS write cut by a core reset
+       while blocks run).
+   * - DR-14
+     - After one domain's reset, blocks ran with settings other than those the
+       registers show: after a core reset if the copies stayed at their reset
+       values, and after a cfg reset with ENABLE set again before the engine
+       drained, since the copies load only while idle.
+     - high
+     - The core reset half was already handled: IDLE follows the pipeline, not
+       ENABLE, so the copies load from the registers on the first edge after a
+       core reset. The cfg reset half held and is fixed: block-starts are
+       refused after a cfg reset until the engine has been idle once. The RTL
+       before the fix accepted those blocks and fails the run.
+     - Bench run ``test=config_resets`` (settings other than the reset values,
+       a core reset alone, then a cfg reset alone with ENABLE set again at
+       once while blocks run back to back).
+   * - DR-15
+     - Under a rule of no logic between any pin and its flop, bready and
+       rready could only reach a flop, so a slave could clear bvalid or rvalid
+       one edge late and a master holding ready high would take a response
+       twice.
+     - medium
+     - Already handled: the port-flop rule covers the sample ports only, and
+       bready and rready at the pins decide the next bvalid and rvalid within
+       the 1,180 ps budget. The interface document now says so.
+     - Bench run ``test=response`` (every kind of access with bready and
+       rready held high); the bench's master fails any response still valid
+       after the edge that took it, which a copy of the slave that clears
+       bvalid one edge late fails in every run.
+   * - DR-16
+     - A cfg reset after an odd number of requests, with both toggles at 1,
+       could clear the core end one core_clk edge before the cfg end, which
+       reads as a new request: a STATUS clear repeated over a new SAT, or a
+       response access taken from a running block.
+     - high
+     - Already handled: the core end acts on no request while the synchronized
+       cfg reset is low, and the cfg end checks the core reset before it looks
+       at the acknowledge. With the reset now retimed, both ends still clear
+       within that window.
+     - Bench run ``test=saturation`` (a cfg reset after one request, with both
+       toggles at 1, while a block that saturates once has set SAT, the pin
+       falling before each kind of core_clk edge). A copy of the RTL without
+       the mask loses SAT and fails it.

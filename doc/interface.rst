@@ -121,9 +121,13 @@ Ports
 
 The sample ports in_* and out_* go straight to or from port flops, with no logic
 between the pin and the flop. Every output of the engine comes from a flop. The
-AXI ready and valid outputs and rdata also pass one AND gate with the
-synchronized cfg reset, so they fall as soon as cfg_rst_n asserts and no
-transfer can complete on the edge at which the reset is taken. scan_en and
+AXI ready and valid outputs and rdata also pass one AND gate with the early copy
+of the cfg reset, which falls with the pin, so they fall as soon as cfg_rst_n
+asserts and no transfer completes while the reset is applied. Those gates feed
+only the output pins: no register takes the early copy. The AXI inputs are not
+held to the port-flop rule. bready and rready at the pins decide, within the
+input budget, whether bvalid and rvalid fall at the edge that takes the
+response, so a master that holds ready high takes each response once. scan_en and
 scan_mode are 0 in functional operation.
 
 Block protocol
@@ -131,15 +135,17 @@ Block protocol
 
 A block is 4,096 consecutive samples with in_start high on the first. The engine
 runs on a frame of 4,096 core_clk cycles. It accepts a block-start when ENABLE is
-set and either no block is in flight, in which case the start sets the frame
-phase, or the start falls on a frame boundary, which is exactly 4,096 cycles
-after the start of an accepted block or of a bubble frame. in_accept pulses for
+set, the engine has been idle once since the last cfg reset, and either no block
+is in flight, in which case the start sets the frame phase, or the start falls
+on a frame boundary, which is exactly 4,096 cycles after the start of an
+accepted block or of a bubble frame. in_accept pulses for
 one cycle two cycles after in_start is at the pin.
 
 A block that is not accepted is refused: it is ignored, the refused counter
 counts it and the sticky REFUSED bit is set. This covers a start while ENABLE is
-clear, a start off the frame phase while blocks are in flight, and a start inside
-an accepted block other than on its frame boundary. A start that is refused
+clear, a start off the frame phase while blocks are in flight, a start inside an
+accepted block other than on its frame boundary, and, after a cfg reset, every
+start until the engine has been idle once (see Resets). A start that is refused
 doesn't disturb the block that is already arriving.
 
 Inside an accepted block a sample with in_valid low is taken as zero and sets the
@@ -277,21 +283,36 @@ that bit leaves it set.
 Resets
 ------
 
-core_rst_n and cfg_rst_n are asserted asynchronously and released synchronously
-inside the engine, two cycles of their own clock after the pin rises.
+core_rst_n and cfg_rst_n may assert at any time. Each pin clears the two capture
+flops of its synchronizer at once, and two more flops retime their output, so
+every register, handshake end and clock gate of the domain takes the reset on a
+clock edge: the domain is in reset from the third rising edge of its clock after
+the pin falls, and runs again from the fifth rising edge after the pin rises
+(released four cycles after the pin). The AXI outputs alone fall at once with
+the pin, as the Interfaces section says.
 
 A core reset alone drops every block in flight, holds in_accept, out_valid and
 out_start low, and clears the sticky bits, the counters and the data path's
-configuration copies. STATUS.CORE_RESET reads 1 and RESPONSE accesses and STATUS
-writes get SLVERR until it ends. An AXI access that is waiting for the core domain
-when the core reset asserts ends with SLVERR. The response memory keeps its
-contents. The first block-start in the first cycle after the reset ends is
-accepted if ENABLE is set.
+configuration copies. The engine is idle after it, so the copies load from the
+registers on the first edge after the reset ends, and the blocks after it run
+with the settings that the registers show. STATUS.CORE_RESET reads 1 and
+RESPONSE accesses and STATUS writes get SLVERR until it ends. An AXI access
+that is waiting for the core domain when the core domain takes the reset ends
+with SLVERR. One that the core domain acted on before ends with OKAY, or with
+SLVERR if the reset falls in the one cycle between a write's issue and the
+cfg_clk edge that sees its acknowledge (the write is then done). The response
+memory keeps its contents. The first block-start in the first cycle after the
+reset ends is accepted if ENABLE is set.
 
 A cfg reset alone returns CTRL, OVERLAP, SCALE and SHIFT to their reset values,
 which clears ENABLE, so blocks in flight finish with the configuration they
-started with and no new block is accepted. The AXI slave accepts no transfer
-while cfg_rst_n or its synchronized copy is low, and drops any response it had
-not yet given. The handshake with the core domain is cleared at both ends. The
-first AXI access in the first cfg_clk cycle after the reset ends is served
+started with and no new block is accepted. Until the engine has been idle once
+after the reset, every block-start is refused even if ENABLE is set again: the
+copies load from the registers only while idle, and a block accepted before
+that would run with settings that the registers no longer show. The AXI slave
+accepts no transfer while cfg_rst_n or its synchronized copy is low, and drops
+any response it had not yet given. The handshake with the core domain is
+cleared at both ends, and the core end acts on no request while the cfg reset
+is applied, so a request cleared at one end first is never taken for a new one.
+The first AXI access in the first cfg_clk cycle after the reset ends is served
 normally.

@@ -344,11 +344,18 @@ core_clk events live on core_clk, because cfg_clk samples only every other core
 edge. The AXI side reads them over the timed path, and write-1-to-clear goes
 through the handshake.
 
-Each domain has its own reset, core_rst_n and cfg_rst_n, asserted asynchronously
-and released through the synchronizer cde_reset_sync. Control registers take the
-synchronized reset synchronously, because ASAP7 scan flops have no asynchronous
-reset. Data path registers have no reset. What a reset of each domain alone does
-is given in ``doc/interface.rst``.
+Each domain has its own reset, core_rst_n and cfg_rst_n, which may assert at
+any time. The synchronizer cde_reset_sync clears its two capture flops from the
+pin and retimes their output through two plain flops. Control registers,
+handshake ends and clock gate enables take only the retimed reset, and take it
+synchronously, because ASAP7 scan flops have no asynchronous reset. A reset
+therefore asserts and releases on a clock edge of its domain, on a timed path,
+and no running register sees an unaligned edge. The early copy, straight from
+the capture flops, drives only the AND gates on the AXI outputs. The reset path
+check (``make reset-paths``) times the placed design from each reset pin and
+fails if a path ends anywhere but in its synchronizer or at those outputs. Data
+path registers have no reset. What a reset of each domain alone does is given
+in ``doc/interface.rst``.
 
 The modes are func and shift. In shift, scan_en and scan_mode are 1. scan_mode
 bypasses the reset synchronizers, and scan_en opens every clock gate through its

@@ -57,7 +57,9 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
 # Resets
 # Both resets assert asynchronously and reach only the clear pins of their
-# synchronizer's two flops, which take any phase of the release.
+# synchronizer's two capture flops, which take any phase of the release, and,
+# for cfg_rst_n, the AND gates on the AXI outputs. Every register takes the
+# reset from the synchronizer's retiming flops.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n] ;# release within one core_clk period
 set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous, no hold check
 set_max_delay -ignore_clock_latency 2352 -from [get_ports cfg_rst_n] ;# release within one cfg_clk period

@@ -26,7 +26,7 @@ model = ["rtl/models/fakeram7_2048x39.v"]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through the two-flop synchronizers"
+reason = "asynchronous reset pins into the capture flops of their synchronizers, whose output two plain flops retime before any register takes it"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
