@@ -25,7 +25,8 @@ export FAST_LIB_FILES = $(LIBS_FF) $(LIBS_MACRO)
 export SDC_FILE = $(PROJECT_DIR)/sdc/cde_engine_func.sdc
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 
-# Floorplan
+# Floorplan; the outline handed to chip integration (core width and height, um)
+export FROZEN_CORE = 275.24 199.80
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl

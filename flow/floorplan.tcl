@@ -70,6 +70,25 @@ set band_height [expr {ceil($band_height / $row_height) * $row_height}]
 set core_height [expr {ceil(($band_height + $macro_height) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
+# Frozen outline
+# The outline was handed to chip integration, so with FROZEN_CORE (width and
+# height in um) the core keeps that size whatever the netlist's area, and the
+# band takes the height below the macro row. A netlist whose starting
+# utilization in that core falls outside 52% to 54% stops the floorplan: the
+# outline must then be decided again.
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) frozen_width frozen_height
+  set core_width [expr {round($frozen_width / $site_width) * $site_width}]
+  set core_height [expr {round($frozen_height / $row_height) * $row_height}]
+  set band_height [expr {$core_height - floor($macro_height / $row_height + 0.999999) * $row_height}]
+  set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+  if {$utilization < 0.52 || $utilization > 0.54} {
+    error "Floorplan: starting utilization [format %.2f [expr {100 * $utilization}]]% in the frozen core $::env(FROZEN_CORE) is outside 52% to 54%"
+  }
+}
+puts "Floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, band [format %.2f $band_height] um,\
+  starting utilization [format %.2f [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]%"
+
 # Column widths in proportion to the cells of their units
 # Every column gets at least 6 um, so that its rows keep room for taps and
 # supply straps beside the 1 um keep-outs.
