@@ -44,8 +44,8 @@ are named as in ``design.json`` (for example ``test=workload``).
      - The toggle handshake lost step across independent resets, giving a
        spurious response access or OKAY for a write that never happened.
      - high
-     - Either reset clears both ends. An access pending at core reset ends with
-       SLVERR.
+     - Either reset clears both ends. An access still waiting for the core
+       domain when it takes the reset ends with SLVERR.
      - Bench runs ``test=core_reset`` and ``test=cfg_reset``.
    * - DR-05
      - One-cycle core_clk events held in cfg_clk registers are lost on every
@@ -118,9 +118,9 @@ Second review
 
 A second reading of the plan against the requirements gave four more cases,
 found on paper. Each now has a directed test, an assertion or a timing check,
-run on the design as it stands; the last column says what the run showed. The
-bench runs were also built on the RTL before the fixes and on broken copies of
-it, to see each test fail where the case holds.
+run on the design as it stands. The covering bench runs also run on broken
+copies of the RTL (``make review-bad``, in CI), and each must fail there, to
+show that the test sees the case.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,9 @@ it, to see each test fail where the case holds.
        ENABLE, so the copies load from the registers on the first edge after a
        core reset. The cfg reset half held and is fixed: block-starts are
        refused after a cfg reset until the engine has been idle once. The RTL
-       before the fix accepted those blocks and fails the run.
+       of commit 0cebe27, before the fix, accepted those blocks and failed the
+       run (seen once, by hand); the ``stale`` copy of ``make review-bad``
+       fails it the same way.
      - Bench run ``test=config_resets`` (settings other than the reset values,
        a core reset alone, then a cfg reset alone with ENABLE set again at
        once while blocks run back to back).
