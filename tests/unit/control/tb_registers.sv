@@ -36,6 +36,8 @@ module tb_registers;
 
   logic core_reset_n;
   logic cfg_reset_n;
+  logic core_port_reset_n;
+  logic cfg_port_reset_n;
   logic config_clk;
   logic config_clock_enable;
 
@@ -43,6 +45,7 @@ module tb_registers;
     .clk(core_clk),
     .reset_n_in(core_rst_n),
     .scan_mode(1'b0),
+    .reset_n_early(core_port_reset_n),
     .reset_n_out(core_reset_n)
   );
 
@@ -50,6 +53,7 @@ module tb_registers;
     .clk(cfg_clk),
     .reset_n_in(cfg_rst_n),
     .scan_mode(1'b0),
+    .reset_n_early(cfg_port_reset_n),
     .reset_n_out(cfg_reset_n)
   );
 
@@ -69,6 +73,7 @@ module tb_registers;
   logic [23:0] scale;
   logic [4:0]  shift;
   logic        idle = 1'b1;
+  logic        settings_stale;
   logic [2:0]  sticky;
   logic [31:0] accepted_count;
   logic [31:0] refused_count;
@@ -97,6 +102,7 @@ module tb_registers;
     .clk(cfg_clk),
     .config_clk(config_clk),
     .rst_n(cfg_reset_n),
+    .port_rst_n(cfg_port_reset_n),
     .core_rst_n(core_reset_n),
     .s_axi_awvalid(awvalid),
     .s_axi_awaddr(awaddr),
@@ -139,6 +145,7 @@ module tb_registers;
     .rst_n(core_reset_n),
     .cfg_rst_n(cfg_reset_n),
     .idle(idle),
+    .settings_stale(settings_stale),
     .accepted_event(accepted_event),
     .refused_event(refused_event),
     .gap_event(gap_event),
@@ -512,7 +519,9 @@ module tb_registers;
     check("overlap copy in core reset", 32'(overlap), 32'(OVERLAP_DEFAULT));
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    core_cycles(4);
+    // the domain runs from the fifth edge after the pin rises, and the copies
+    // load on its first edge
+    core_cycles(6);
     check("overlap copy after core reset", 32'(overlap), 32'd300);
     expect_read(16'h4000, 32'h1111_0001, OKAY);
 
@@ -532,12 +541,16 @@ module tb_registers;
     memory_latency = 3;
     expect_read(16'h4004, 32'h2222_0002, OKAY);
 
-    // core reset as a RESPONSE write is handed over: SLVERR and no change
+    // core reset in effect as a RESPONSE write is handed over: SLVERR and no
+    // change. The pin falls just after awready rises, a cfg_clk cycle before
+    // the edge that takes the write, so that the retimed reset reaches the
+    // core end by the edge that would act on the request.
     writes_before = memory_writes;
     fork
       expect_write(16'h4000, 32'h0BAD_0BAD, 4'hF, SLVERR);
       begin
-        @(posedge request_toggle or negedge request_toggle);
+        @(posedge awready);
+        #0.1;
         core_rst_n = 1'b0;
         core_cycles(6);
         core_rst_n = 1'b1;
@@ -559,16 +572,20 @@ module tb_registers;
     idle = 1'b0;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
-    core_cycles(3);
+    // the cfg registers take the reset on the third cfg_clk edge after the pin
+    core_cycles(7);
     check("enable in cfg reset", 32'(enable), 32'd0);
     check("overlap copy keeps the core value in cfg reset", 32'(overlap), 32'd256);
     check("acknowledge cleared", 32'(acknowledge_toggle), 32'd0);
+    check("starts held in cfg reset", 32'(settings_stale), 32'd1);
     cfg_rst_n = 1'b1;
     core_cycles(8);
     check("overlap copy while busy after cfg reset", 32'(overlap), 32'd256);
+    check("starts held while busy after cfg reset", 32'(settings_stale), 32'd1);
     idle = 1'b1;
     core_cycles(2);
     check("overlap copy when idle again", 32'(overlap), 32'(OVERLAP_DEFAULT));
+    check("starts free when idle again", 32'(settings_stale), 32'd0);
     writes_before = memory_writes;
     reads_before = memory_reads;
 
