@@ -163,7 +163,9 @@ show that the test sees the case.
        fails it the same way.
      - Bench run ``test=config_resets`` (settings other than the reset values,
        a core reset alone, then a cfg reset alone with ENABLE set again at
-       once while blocks run back to back).
+       once while blocks run back to back); the register unit bench in
+       ``tests/unit/control`` checks the refusal flag through a cfg reset,
+       while busy after it and once idle.
    * - DR-15
      - Under a rule of no logic between any pin and its flop, bready and
        rready could only reach a flop, so a slave could clear bvalid or rvalid
