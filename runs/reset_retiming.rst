@@ -113,3 +113,59 @@ Own checks on the same layout
 
 The bench's eleven runs passed in the simulator and in Verilator with a
 latency of 16,489 cycles in each.
+
+Whole sign-off with the new record, from a clean checkout
+---------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit fcd7e6f with an empty HOME (35
+minutes on 8 threads): it rebuilt every stage from synthesis to GDS, with a
+final DEF and netlist byte-identical to those above, and ran the whole
+sign-off on them:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 97 s
+   PASS  bench        15 of 15 items passed, 107 s
+   PASS  macros       7 of 7 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 240 s
+   PASS  crossings    3 of 3 items passed, 268 s
+   PASS  electrical   13 of 13 items passed, 394 s
+   PASS  parasitics   3 of 3 items passed, 394 s
+   PASS  slack        39 of 39 items passed, 412 s
+   PASS  corners      11 of 11 items passed, 418 s
+   PASS  equiv        6 of 6 items passed, 616 s
+   PASS  lvs          7 of 7 items passed, 679 s
+   PASS  exceptions   3 of 3 items passed, 1042 s
+   PASS  constrained  19 of 19 items passed, 1044 s
+   PASS  clocks       16 of 16 items passed, 1044 s
+   PASS  sdc          21 of 21 items passed, 1045 s
+   PASS  gatesim      22 of 22 items passed, 1174 s
+   PASS  power        4 of 4 items passed, 1238 s
+   PASS  routing      6 of 6 items passed, 1438 s
+   PASS  mutants      2 of 2 items passed, 1453 s
+   PASS  ir           2 of 2 items passed, 1531 s
+   PASS  drc          3 of 3 items passed, 1567 s
+   PASS  rtl          7 of 7 items passed, 1834 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cde_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the run above. The project's own checks that
+followed passed (floorplan, scan shift on the placed and final netlists, the
+four-state reset check on all four netlists, the reset path check, the Vt mix
+and the clock report) except the placed size, which stands in
+``signoff/pending``, so the target ends with that failure.
+
+From the same commit, ``.ci/run`` passed in a fresh clone with an empty HOME in
+7 minutes 39 seconds (``ci: 3 passed, 0 failed``).
+

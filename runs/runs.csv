@@ -22,3 +22,4 @@ cts_reset,6d13156,1,clock tree,3.7,0.0,5.1,,,11941,74325,reset_retiming.rst
 route_reset,6d13156,1,detailed route,23.3,0.0,8.7,0,0,12062,75634,reset_retiming.rst
 eco_reset,6d13156,1,hold ECO,23.3,0.0,12.8,0,0,12156,76858,reset_retiming.rst
 signoff_reset,6d13156,1,sign-off,30.1,0.0,13.0,0,0,12027,76858,reset_retiming.rst
+make_signoff_reset,6d13156,1,sign-off,30.1,0.0,13.0,0,0,12027,76858,reset_retiming.rst
