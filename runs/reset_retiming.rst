@@ -166,6 +166,7 @@ four-state reset check on all four netlists, the reset path check, the Vt mix
 and the clock report) except the placed size, which stands in
 ``signoff/pending``, so the target ends with that failure.
 
-From the same commit, ``.ci/run`` passed in a fresh clone with an empty HOME in
-7 minutes 39 seconds (``ci: 3 passed, 0 failed``).
+``.ci/run`` passed in a fresh clone of commit a1a06ad, one documentation
+commit earlier, with an empty HOME in 7 minutes 39 seconds (``ci: 3 passed, 0
+failed``).
 
