@@ -80,3 +80,8 @@ max = 17499
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# the outline frozen at RTL freeze: die 277.40 x 201.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 56024
