@@ -130,6 +130,7 @@ clock-report:
 
 # Placed instances against the size target, and utilization by region
 place-summary: $(CHECK_DIR)/report_place.log $(CHECK_DIR)/check_floorplan.log
+	mkdir -p $(CHECKS)
 	python3 signoff/scripts/place_summary.py --report $(CHECK_DIR)/report_place.log \
 	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/place_summary.txt
 
@@ -159,9 +160,12 @@ checks-bad: $(CELL_MODELS)
 	  LIBS_MACRO="$(LIBS_MACRO)" $(LAYOUT_BATCH) signoff/scripts/clock_report.tcl > $(CHECKS)/bad/clock_report.log 2>&1; then \
 	  echo "clock_report passed a database without a clock tree"; exit 1; fi
 	echo "clock-report, placed database without a tree:"; grep -m3 "FAIL" $(CHECKS)/bad/clock_report.log | sed 's/^/  /'
-	printf 'Placed instances: 60000 (55560 without 4440 taps)\n' > $(CHECKS)/bad/report_place.log
-	if python3 signoff/scripts/place_summary.py --report $(CHECKS)/bad/report_place.log \
-	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/bad/place_summary.txt > $(CHECKS)/bad/place_summary.log 2>&1; then \
-	  echo "place-summary passed 60,000 placed instances"; exit 1; fi
-	echo "place-summary, 60,000 placed instances:"; grep "FAIL" $(CHECKS)/bad/place_summary.log | sed 's/^/  /'
+	for placed in 60000 80000; do \
+	  printf 'Placed instances: %d (%d without 4440 taps)\n' $$placed $$((placed - 4440)) > $(CHECKS)/bad/report_place_$$placed.log; \
+	  if python3 signoff/scripts/place_summary.py --report $(CHECKS)/bad/report_place_$$placed.log \
+	    --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/bad/place_summary_$$placed.txt \
+	    > $(CHECKS)/bad/place_summary_$$placed.log 2>&1; then \
+	    echo "place-summary passed $$placed placed instances"; exit 1; fi; \
+	  echo "place-summary, $$placed placed instances:"; grep "FAIL" $(CHECKS)/bad/place_summary_$$placed.log | sed 's/^/  /'; \
+	done
 	echo "checks-bad: every check failed on its broken input"

@@ -83,20 +83,25 @@ are named as in ``design.json`` (for example ``test=workload``).
        would end well above 50,000.
      - medium
      - Delays removed (DR-01). Placed instances budgeted with tree and repair
-       overhead, and ROTATORS chosen by the placed count.
+       overhead, and ROTATORS chosen by the placed count. After trial
+       synthesis the plan was corrected to about 64,000 synthesized cells
+       and 70,000 placed instances, because each pipeline's delay lines
+       alone take 2,268 flops.
      - Trial synthesis and placement at ROTATORS = 1 and 2, recorded in
-       ``runs/sizing.rst``. The placed count is over the estimate at both
-       settings (see the README).
+       ``runs/sizing.rst``, and the placed count of every layout against the
+       corrected figure (``make place-summary``).
    * - DR-10
      - The sign-off cell ceiling of 100,000 lets a netlist of three times the
        requirement pass the size check.
      - low
-     - No change. The ceiling is twice the estimate because synthesis settings
-       alone move the count by half. The target of about 50,000 placed
-       instances is measured by the project's own count.
-     - Placed instance count against 50,000 from
-       ``signoff/scripts/place_summary.py`` (``make place-summary``), in the
-       README's targets table.
+     - No change to the ceiling, which is a locked limit. The project's own
+       count holds the placed size to within 10% of the corrected 70,000
+       either way, so a netlist well off the plan fails even where the
+       ceiling passes it.
+     - Placed instance count against 63,000 to 77,000 from
+       ``signoff/scripts/place_summary.py`` (``make place-summary``), seen to
+       fail at 60,000 and 80,000 (``make checks-bad``), and in the README's
+       targets table.
    * - DR-11
      - SRAM address and control inputs driven straight from flops fail the
        macro's 50 ps hold at the fast corner.

@@ -418,6 +418,43 @@ cycles when they arrive back to back, so the engine carries 4,096 - O samples
 per 4,096 cycles. At an overlap of 1,024 and 850 MHz that is 637.5 MS/s per
 engine and 81.6 GS/s for the 128 engines of one polarization.
 
+Size budget
+-----------
+
+The plan first estimated about 50,000 placed instances. Trial synthesis at
+ROTATORS = 1, the smaller setting, gave 63,679 cells and 70,075 placed
+instances (``runs/sizing.rst``), so the budget is now about 64,000 synthesized
+cells and 70,000 placed instances. Each 64-point pipeline came to about 11,250
+cells, not the 6,500 first estimated, because its delay lines alone hold 63
+complex words of 2 x 18 bits, 2,268 flops, before the butterflies, the rotator,
+the W8 multipliers and the scaling. A narrower word would give up most of the
+SQNR margin (about 6 dB a bit, against 49.9 dB measured and 45 dB required),
+and the delay lines have no other home, because each corner-turn bank already
+serves one access per cycle. The design is neither padded nor cut to meet
+either figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Synthesized cells
+   * - four 64-point FFT pipelines
+     - 4 x 11,250
+   * - two twiddle multipliers
+     - 2 x 4,900
+   * - response multiplier with its coefficient port
+     - 4,200
+   * - four corner-turn controllers
+     - 4 x 630
+   * - registers, frame control, output stage, gates, synchronizers
+     - 2,200
+   * - total
+     - about 64,000
+
+Placement adds about 4,400 well taps, and the clock tree and timing repair
+add the rest of the 70,000. The project's count (``make place-summary``)
+fails outside 63,000 to 77,000 placed instances.
+
 Timing budgets
 --------------
 

@@ -5,9 +5,9 @@ import argparse
 import re
 import sys
 
-TARGET = 50000
-
-# "About 50,000" is read as at most 10% above.
+# The plan's size after trial synthesis at ROTATORS = 1; "about 70,000" is read
+# as within 10% either way
+TARGET = 70000
 MARGIN = 0.10
 
 
@@ -26,11 +26,14 @@ def main():
         failures.append(f"{args.report} gives {len(counts)} placed instance counts, not 1")
     else:
         placed, logic, taps = (int(value) for value in counts[0])
-        limit = round(TARGET * (1 + MARGIN))
+        low = round(TARGET * (1 - MARGIN))
+        high = round(TARGET * (1 + MARGIN))
         lines.append(f"placed instances {placed:,} ({logic:,} and {taps:,} taps), "
-                     f"target about {TARGET:,} (at most {limit:,}), {100 * placed / TARGET:.0f}% of it")
-        if placed > limit:
-            failures.append(f"{placed:,} placed instances, over {limit:,}")
+                     f"target about {TARGET:,} ({low:,} to {high:,}), {100 * placed / TARGET:.0f}% of it")
+        if placed > high:
+            failures.append(f"{placed:,} placed instances, over {high:,}")
+        if placed < low:
+            failures.append(f"{placed:,} placed instances, under {low:,}")
 
     with open(args.floorplan) as handle:
         regions = [line.rstrip() for line in handle if re.match(r"^(ok  |FAIL) .*utilization", line)]
