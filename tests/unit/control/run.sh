@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/control
 mkdir -p "$build"
 rtl=$root/rtl
+jobs=${JOBS:-4}
 
 # package constants that one unit alone leaves unused are no finding here
 lint() {
@@ -22,7 +23,7 @@ simulate() {
   bench=$2
   shift 2
   # one output file, because the simulator's split build loses fork state
-  verilator --binary --timing --assert --timescale 1ns/1ps -j 4 --quiet --output-split 0 \
+  verilator --binary --timing --assert --timescale 1ns/1ps -j "$jobs" --quiet --output-split 0 \
     --output-split-cfuncs 0 -I"$rtl" \
     --top-module "$bench" -Mdir "$build/$name" "$rtl/cde_pkg.sv" "$@" \
     "$root/tests/unit/control/$bench.sv" > "$build/$name.build.log" 2>&1
@@ -72,6 +73,20 @@ expect_failure output_keep_all tb_output_stage "$build/output_keep_all.sv"
 broken registers_clear_wins cde_core_registers.sv 's/sticky <= (sticky & ~clear_mask) | events;/sticky <= (sticky | events) \& ~clear_mask;/'
 # shellcheck disable=SC2086
 expect_failure registers_clear_wins tb_registers $registers_files "$rtl/cde_registers.sv" "$build/registers_clear_wins.sv"
+# the core end acting during a cfg reset, a request kept through a core reset,
+# and a reset released one edge early
+broken registers_pending_in_cfg_reset cde_core_registers.sv \
+  's/assign pending = (request_toggle != acknowledge_toggle) & cfg_rst_n;/assign pending = request_toggle != acknowledge_toggle;/'
+# shellcheck disable=SC2086
+expect_failure registers_pending_in_cfg_reset tb_registers $registers_files "$rtl/cde_registers.sv" \
+  "$build/registers_pending_in_cfg_reset.sv"
+broken registers_request_kept cde_registers.sv 's/if (!rst_n || !core_rst_n) begin/if (!rst_n) begin/'
+# shellcheck disable=SC2086
+expect_failure registers_request_kept tb_registers "$rtl/models/ICGx1_ASAP7_75t_R.sv" "$rtl/cde_reset_sync.sv" \
+  "$rtl/cde_clock_gate.sv" "$build/registers_request_kept.sv" "$rtl/cde_core_registers.sv"
+broken reset_released_early cde_reset_sync.sv 's/: aligned\[1\];/: aligned[0];/'
+expect_failure reset_released_early tb_registers "$rtl/models/ICGx1_ASAP7_75t_R.sv" "$build/reset_released_early.sv" \
+  "$rtl/cde_clock_gate.sv" "$rtl/cde_registers.sv" "$rtl/cde_core_registers.sv"
 
 # whole engine on every model case, then with broken output rounding
 engine_files=$(ls "$rtl"/cde_*.sv | grep -v -e cde_pkg.sv -e cde_output_stage.sv)

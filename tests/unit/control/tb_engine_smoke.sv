@@ -16,8 +16,16 @@ module tb_engine_smoke;
     cfg_rst_n = 1'b0;
   end
 
-  always #0.588 core_clk = ~core_clk;
-  always #1.176 cfg_clk = ~cfg_clk;
+  // cfg_clk is core_clk divided by two, rising with it on every other edge
+  initial begin
+    forever begin
+      #0.588;
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #0.588;
+      core_clk = 1'b0;
+    end
+  end
 
   logic        in_valid = 1'b0;
   logic        in_start = 1'b0;
@@ -82,15 +90,21 @@ module tb_engine_smoke;
 
   int errors = 0;
 
+  // the AXI inputs change on the falling core_clk edge inside the high half
+  // of cfg_clk, which is no rising edge of either clock
+  task automatic cfg_tick();
+    do @(negedge core_clk); while (!cfg_clk);
+  endtask
+
   task automatic write_register(input logic [15:0] address, input logic [31:0] value);
-    @(negedge cfg_clk);
+    cfg_tick();
     awvalid = 1'b1;
     awaddr = address;
     wvalid = 1'b1;
     wdata = value;
     bready = 1'b1;
     do @(posedge cfg_clk); while (!(awready && wready));
-    @(negedge cfg_clk);
+    cfg_tick();
     awvalid = 1'b0;
     wvalid = 1'b0;
     do @(posedge cfg_clk); while (!bvalid);
@@ -98,17 +112,17 @@ module tb_engine_smoke;
       errors++;
       $display("write %h to %h: bresp %b", value, address, bresp);
     end
-    @(negedge cfg_clk);
+    cfg_tick();
     bready = 1'b0;
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
-    @(negedge cfg_clk);
+    cfg_tick();
     arvalid = 1'b1;
     araddr = address;
     rready = 1'b1;
     do @(posedge cfg_clk); while (!arready);
-    @(negedge cfg_clk);
+    cfg_tick();
     arvalid = 1'b0;
     do @(posedge cfg_clk); while (!rvalid);
     value = rdata;
@@ -116,7 +130,7 @@ module tb_engine_smoke;
       errors++;
       $display("read %h: rresp %b", address, rresp);
     end
-    @(negedge cfg_clk);
+    cfg_tick();
     rready = 1'b0;
   endtask
 

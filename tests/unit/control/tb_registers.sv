@@ -12,9 +12,18 @@ module tb_registers;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
 
-  // cfg_clk rises on every other rising edge of core_clk
-  always #0.588 core_clk = ~core_clk;
-  always #1.176 cfg_clk = ~cfg_clk;
+  // cfg_clk is core_clk divided by two, so both rise together on every other
+  // core_clk edge. One process drives both, so that no flop of either domain
+  // sees the other's edge first.
+  initial begin
+    forever begin
+      #0.588;
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #0.588;
+      core_clk = 1'b0;
+    end
+  end
 
   logic        awvalid = 1'b0;
   logic [15:0] awaddr = '0;
@@ -195,6 +204,12 @@ module tb_registers;
   int memory_writes = 0;
   int memory_reads = 0;
 
+  // The memory sees a request one edge after the core end issued it, so the
+  // idle flag and the reset are checked as they were at the issuing edge. A
+  // write issued just before the core domain takes its reset is allowed.
+  logic idle_at_issue = 1'b1;
+  logic reset_n_at_issue = 1'b0;
+
   always @(posedge core_clk) begin
     if (access_request) begin
       logic write;
@@ -204,9 +219,9 @@ module tb_registers;
       bin = access_bin;
       value = access_wdata;
       checks++;
-      if (!idle || !core_reset_n) begin
+      if (!idle_at_issue || !reset_n_at_issue) begin
         errors++;
-        $display("%0t: access request while busy or in reset", $time);
+        $display("%0t: access issued while busy or in reset", $time);
       end
       fork
         begin
@@ -223,6 +238,98 @@ module tb_registers;
           access_done <= 1'b0;
         end
       join_none
+    end
+    idle_at_issue <= idle;
+    reset_n_at_issue <= core_reset_n;
+  end
+
+  // Reset timing. A domain is in reset at a rising edge of its clock when its
+  // pin was low at one of the edges two to four back, so it takes the reset on
+  // the third edge after the pin falls and runs from the fifth after it rises.
+  // Both clocks rise together, so one block keeps both pin histories and the
+  // transfer records that the tasks below read, and no other block races it.
+  logic [4:0] core_pins = '0;
+  logic [4:0] cfg_pins = '0;
+  logic       core_in_reset = 1'b1;
+  logic       cfg_in_reset = 1'b1;
+  int         reset_timing_errors = 0;
+  int         core_edges_in_reset = 0;
+  int         cfg_edges_in_reset = 0;
+  int         requests_in_cfg_reset = 0;
+
+  logic core_reset_at_last_cfg_edge = 1'b1;
+  logic write_taken_in_core_reset;
+  logic read_taken_in_core_reset;
+  logic read_taken_last_in_core_reset;
+  logic read_taken_first_after_core_reset;
+  logic awaiting_write_acknowledge = 1'b0;
+  logic core_reset_at_write_acknowledge;
+
+  always @(posedge core_clk) begin
+    core_pins = {core_pins[3:0], core_rst_n};
+    core_in_reset = core_pins[4:2] != 3'b111;
+    if (core_reset_n !== !core_in_reset) begin
+      reset_timing_errors++;
+      $display("%0t: core domain reset is %b, pins %b", $time, !core_reset_n, core_pins);
+    end
+    if (core_in_reset) begin
+      core_edges_in_reset++;
+    end
+
+    // the core end acts on no request while the cfg reset is applied
+    if (!cfg_reset_n && u_core_regs.execute) begin
+      requests_in_cfg_reset++;
+      $display("%0t: the core end acts on a request during a cfg reset", $time);
+    end
+
+    // a write issued by the core end and the first cfg edge after it, the one
+    // that sees its acknowledge
+    if (access_request && access_write) begin
+      awaiting_write_acknowledge = 1'b1;
+    end
+
+    if (cfg_clk) begin
+      cfg_pins = {cfg_pins[3:0], cfg_rst_n};
+      cfg_in_reset = cfg_pins[4:2] != 3'b111;
+      if (cfg_reset_n !== !cfg_in_reset) begin
+        reset_timing_errors++;
+        $display("%0t: cfg domain reset is %b, pins %b", $time, !cfg_reset_n, cfg_pins);
+      end
+      if (cfg_in_reset) begin
+        cfg_edges_in_reset++;
+      end
+      if (awvalid && awready && wvalid && wready) begin
+        write_taken_in_core_reset = core_in_reset;
+      end
+      if (arvalid && arready) begin
+        read_taken_in_core_reset = core_in_reset;
+        read_taken_last_in_core_reset = core_in_reset && core_pins[2:0] == 3'b111;
+        read_taken_first_after_core_reset = core_reset_at_last_cfg_edge && !core_in_reset;
+      end
+      if (awaiting_write_acknowledge) begin
+        core_reset_at_write_acknowledge = core_in_reset;
+        awaiting_write_acknowledge = 1'b0;
+      end
+      core_reset_at_last_cfg_edge = core_in_reset;
+    end
+  end
+
+  // The AXI ready and valid outputs and rdata fall at once with the cfg reset
+  // pin and stay low while it is low.
+  int outputs_up_in_reset = 0;
+
+  always @(negedge cfg_rst_n) begin
+    #0.001;
+    if (awready || wready || arready || bvalid || rvalid || rdata != 32'd0) begin
+      outputs_up_in_reset++;
+      $display("%0t: AXI outputs still up as the cfg reset pin falls", $time);
+    end
+  end
+
+  always @(core_clk) begin
+    if (!cfg_rst_n && (awready || wready || arready || bvalid || rvalid || rdata != 32'd0)) begin
+      outputs_up_in_reset++;
+      $display("%0t: AXI outputs up while the cfg reset pin is low", $time);
     end
   end
 
@@ -241,10 +348,20 @@ module tb_registers;
     end
   end
 
-  // AXI4-Lite master
+  // AXI4-Lite master. It drives on the falling core_clk edge inside the high
+  // half of cfg_clk, which is no rising edge of either clock. With ready held
+  // high, bvalid and rvalid must fall at the edge that takes the response.
+  task automatic cfg_tick();
+    do @(negedge core_clk); while (!cfg_clk);
+  endtask
+
+  task automatic cfg_edges(input int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
   task automatic write_register(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
                                 output logic [1:0] response);
-    @(negedge cfg_clk);
+    cfg_tick();
     awvalid = 1'b1;
     awaddr = address;
     wvalid = 1'b1;
@@ -252,27 +369,29 @@ module tb_registers;
     wstrb = strobe;
     bready = 1'b1;
     do @(posedge cfg_clk); while (!(awready && wready));
-    @(negedge cfg_clk);
+    cfg_tick();
     awvalid = 1'b0;
     wvalid = 1'b0;
     do @(posedge cfg_clk); while (!bvalid);
     response = bresp;
-    @(negedge cfg_clk);
+    cfg_tick();
+    check("bvalid after the edge that took the response", 32'(bvalid), 32'd0);
     bready = 1'b0;
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] value, output logic [1:0] response);
-    @(negedge cfg_clk);
+    cfg_tick();
     arvalid = 1'b1;
     araddr = address;
     rready = 1'b1;
     do @(posedge cfg_clk); while (!arready);
-    @(negedge cfg_clk);
+    cfg_tick();
     arvalid = 1'b0;
     do @(posedge cfg_clk); while (!rvalid);
     value = rdata;
     response = rresp;
-    @(negedge cfg_clk);
+    cfg_tick();
+    check("rvalid after the edge that took the response", 32'(rvalid), 32'd0);
     rready = 1'b0;
   endtask
 
@@ -304,18 +423,126 @@ module tb_registers;
     repeat (count) @(negedge core_clk);
   endtask
 
+  // an event held high for several consecutive core_clk cycles
+  task automatic hold_core(ref logic signal, input int count);
+    @(negedge core_clk);
+    signal = 1'b1;
+    core_cycles(count);
+    signal = 1'b0;
+  endtask
+
+  // A RESPONSE write with the core reset pin falling on a falling core_clk
+  // edge some cycles after awvalid. The ending follows from the edge at which
+  // the core domain takes the reset: in reset at the edge that takes the
+  // write, or before the core end acts on it, SLVERR and no change. Once the
+  // write is issued, OKAY, or SLVERR if the reset comes at the cfg_clk edge
+  // that sees its acknowledge. Endings seen: bit 0 SLVERR in reset at the
+  // transfer, bit 1 SLVERR while waiting, bit 2 SLVERR written, bit 3 OKAY.
+  task automatic core_reset_during_write(input int delay, input logic [11:0] bin, input logic [31:0] value,
+                                         inout logic [31:0] word, inout int endings);
+    logic [1:0] response;
+    logic [1:0] wanted;
+    logic written;
+    int writes;
+
+    core_cycles(8);
+    writes = memory_writes;
+    fork
+      write_register(16'h4000 + 16'(4 * bin), value, 4'hF, response);
+      begin
+        @(posedge awvalid);
+        core_cycles(delay);
+        core_rst_n = 1'b0;
+      end
+    join
+    core_cycles(12);
+    written = memory_writes != writes;
+    if (write_taken_in_core_reset) begin
+      wanted = SLVERR;
+      check($sformatf("write taken in core reset, delay %0d, written", delay), 32'(written), 32'd0);
+      endings |= 1;
+    end else if (!written) begin
+      wanted = SLVERR;
+      endings |= 2;
+    end else if (core_reset_at_write_acknowledge) begin
+      wanted = SLVERR;
+      endings |= 4;
+    end else begin
+      wanted = OKAY;
+      endings |= 8;
+    end
+    check($sformatf("bresp of a write cut by a core reset, delay %0d", delay), 32'(response), 32'(wanted));
+
+    core_rst_n = 1'b1;
+    core_cycles(6);
+    if (written) begin
+      word = value;
+    end
+    expect_read(16'h4000 + 16'(4 * bin), word, OKAY);
+  endtask
+
+  // A RESPONSE read started two core_clk cycles after a given point, with the
+  // core reset pin rising some cycles after that point. It gets SLVERR while
+  // the core domain is in reset at the edge that takes it, and the word from
+  // the first cfg_clk edge at which the domain runs. Endings seen: bit 0
+  // SLVERR at the last cfg edge in reset, bit 1 the word at the first cfg
+  // edge after it.
+  task automatic read_after_core_reset(input int delay, input logic [11:0] bin, input logic [31:0] word,
+                                       inout int endings);
+    logic [31:0] value;
+    logic [1:0] response;
+
+    core_cycles(1);
+    core_rst_n = 1'b0;
+    core_cycles(8);
+    fork
+      begin
+        core_cycles(2);
+        read_register(16'h4000 + 16'(4 * bin), value, response);
+      end
+      begin
+        core_cycles(delay);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (read_taken_in_core_reset) begin
+      check($sformatf("rresp of a read in core reset, delay %0d", delay), 32'(response), 32'(SLVERR));
+      check($sformatf("rdata of a read in core reset, delay %0d", delay), value, 32'd0);
+      if (read_taken_last_in_core_reset) begin
+        endings |= 1;
+      end
+    end else begin
+      check($sformatf("rresp of a read after core reset, delay %0d", delay), 32'(response), 32'(OKAY));
+      check($sformatf("rdata of a read after core reset, delay %0d", delay), value, word);
+      if (read_taken_first_after_core_reset) begin
+        endings |= 2;
+      end
+    end
+    core_cycles(4);
+  endtask
+
+  // start_enable of the engine: a block-start is accepted only when this is 1
+  logic start_enable;
+
+  assign start_enable = enable & ~settings_stale;
+
   int reads_before;
   int writes_before;
   logic [31:0] value;
   logic [1:0] response;
   int write_done_time;
   int read_done_time;
+  int endings;
+  logic [31:0] response_word;
 
   initial begin
+    // both pins rise together, and the first read is offered to the fifth
+    // cfg_clk edge after them, the first at which the slave runs
     core_cycles(5);
+    cfg_tick();
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    core_cycles(8);
+    cfg_edges(4);
 
     // reset values
     expect_read(ADDR_ID, ID_VALUE, OKAY);
@@ -454,6 +681,30 @@ module tb_registers;
     expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
     expect_read(ADDR_STATUS, 32'h1, OKAY);
 
+    // One-cycle events count at a core_clk edge that is also a cfg_clk edge,
+    // at one that is not, and on consecutive cycles. SAT comes at the first
+    // kind only and GAP at the second only.
+    cfg_tick();
+    pulse_core(sat_pulse, 1);
+    cfg_tick();
+    pulse_core(refused_event, 1);
+    cfg_tick();
+    core_cycles(1);
+    pulse_core(gap_event, 1);
+    cfg_tick();
+    core_cycles(1);
+    pulse_core(refused_event, 1);
+    hold_core(accepted_event, 3);
+    core_cycles(1);
+    pulse_core(accepted_event, 1);
+    expect_read(ADDR_STATUS, 32'h701, OKAY);
+    expect_read(ADDR_ACCEPTED, 32'd9, OKAY);
+    expect_read(ADDR_REFUSED, 32'd5, OKAY);
+    expect_write(ADDR_STATUS, 32'h500, 4'hF, OKAY);
+    expect_read(ADDR_STATUS, 32'h201, OKAY);
+    expect_write(ADDR_STATUS, 32'h200, 4'hF, OKAY);
+    expect_read(ADDR_STATUS, 32'h1, OKAY);
+
     // an event in the cycle of the clear wins
     pulse_core(sat_pulse, 1);
     sat_on_clear = 1'b1;
@@ -464,7 +715,7 @@ module tb_registers;
     expect_read(ADDR_STATUS, 32'h1, OKAY);
 
     // a write and a read waiting together: the write goes first
-    @(negedge cfg_clk);
+    cfg_tick();
     awvalid = 1'b1;
     awaddr = ADDR_OVERLAP;
     wvalid = 1'b1;
@@ -479,7 +730,7 @@ module tb_registers;
     fork
       begin
         do @(posedge cfg_clk); while (!(awready && wready));
-        @(negedge cfg_clk);
+        cfg_tick();
         awvalid = 1'b0;
         wvalid = 1'b0;
         do @(posedge cfg_clk); while (!bvalid);
@@ -488,14 +739,14 @@ module tb_registers;
       end
       begin
         do @(posedge cfg_clk); while (!arready);
-        @(negedge cfg_clk);
+        cfg_tick();
         arvalid = 1'b0;
         do @(posedge cfg_clk); while (!rvalid);
         read_done_time = int'($time);
         check("concurrent rdata", rdata, 32'd700);
       end
     join
-    @(negedge cfg_clk);
+    cfg_tick();
     bready = 1'b0;
     rready = 1'b0;
     checks++;
@@ -519,9 +770,12 @@ module tb_registers;
     check("overlap copy in core reset", 32'(overlap), 32'(OVERLAP_DEFAULT));
     @(negedge core_clk);
     core_rst_n = 1'b1;
+
     // the domain runs from the fifth edge after the pin rises, and the copies
-    // load on its first edge
-    core_cycles(6);
+    // load on that edge
+    core_cycles(4);
+    check("overlap copy at the last core edge in reset", 32'(overlap), 32'(OVERLAP_DEFAULT));
+    core_cycles(1);
     check("overlap copy after core reset", 32'(overlap), 32'd300);
     expect_read(16'h4000, 32'h1111_0001, OKAY);
 
@@ -541,10 +795,11 @@ module tb_registers;
     memory_latency = 3;
     expect_read(16'h4004, 32'h2222_0002, OKAY);
 
-    // core reset in effect as a RESPONSE write is handed over: SLVERR and no
-    // change. The pin falls just after awready rises, a cfg_clk cycle before
-    // the edge that takes the write, so that the retimed reset reaches the
-    // core end by the edge that would act on the request.
+    // Core reset as a RESPONSE write is handed over: SLVERR and no change.
+    // The pin falls just after awready rises, so the edge that takes the
+    // write still sees the core domain running and passes the request, and
+    // the domain takes the reset at the next core_clk edge, the one that
+    // would act on it.
     writes_before = memory_writes;
     fork
       expect_write(16'h4000, 32'h0BAD_0BAD, 4'hF, SLVERR);
@@ -556,9 +811,28 @@ module tb_registers;
         core_rst_n = 1'b1;
       end
     join
+    check("write taken while the core domain runs", 32'(write_taken_in_core_reset), 32'd0);
     core_cycles(20);
     check("write dropped by core reset", 32'(memory_writes - writes_before), 32'd0);
     expect_read(16'h4000, 32'h1111_0001, OKAY);
+
+    // core resets at successive core_clk edges around a RESPONSE write give
+    // every ending that the specification allows
+    expect_write(16'h4040, 32'h0000_0040, 4'hF, OKAY);
+    response_word = 32'h0000_0040;
+    endings = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      core_reset_during_write(delay, 12'd16, 32'hC0DE_0000 | 32'(delay), response_word, endings);
+    end
+    check("endings of RESPONSE writes cut by a core reset", 32'(endings), 32'hF);
+
+    // RESPONSE reads around the end of a core reset: SLVERR at the last
+    // cfg_clk edge in reset, the word at the first one after it
+    endings = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      read_after_core_reset(delay, 12'd16, response_word, endings);
+    end
+    check("endings of RESPONSE reads around the end of a core reset", 32'(endings), 32'h3);
 
     // cfg reset alone, after an odd number of core accesses
     expect_write(ADDR_CTRL, 32'd1, 4'hF, OKAY);
@@ -570,15 +844,34 @@ module tb_registers;
     core_cycles(4);
     check("toggle is odd", 32'(request_toggle), 32'd1);
     idle = 1'b0;
-    @(negedge cfg_clk);
+    cfg_tick();
     cfg_rst_n = 1'b0;
-    // the cfg registers take the reset on the third cfg_clk edge after the pin
-    core_cycles(7);
+
+    // the registers take the reset on the third cfg_clk edge after the pin
+    // falls, and from then on starts are held until the engine is idle
+    cfg_edges(2);
+    cfg_tick();
+    check("enable before the third cfg edge", 32'(enable), 32'd1);
+    cfg_edges(1);
+    cfg_tick();
     check("enable in cfg reset", 32'(enable), 32'd0);
+    check("overlap register in cfg reset", 32'(overlap_setting), 32'(OVERLAP_DEFAULT));
     check("overlap copy keeps the core value in cfg reset", 32'(overlap), 32'd256);
+    check("request cleared", 32'(request_toggle), 32'd0);
     check("acknowledge cleared", 32'(acknowledge_toggle), 32'd0);
     check("starts held in cfg reset", 32'(settings_stale), 32'd1);
+    core_cycles(4);
+
+    // ENABLE set again by a write offered right after the last cfg_clk edge in
+    // reset, so that the fifth edge after the pin rises, the first at which
+    // the slave runs, sees it. The write is served, and starts stay held
+    // while the engine is busy.
+    cfg_tick();
     cfg_rst_n = 1'b1;
+    cfg_edges(4);
+    expect_write(ADDR_CTRL, 32'd1, 4'hF, OKAY);
+    check("enable set again after cfg reset", 32'(enable), 32'd1);
+    check("starts refused with ENABLE set again while busy", 32'(start_enable), 32'd0);
     core_cycles(8);
     check("overlap copy while busy after cfg reset", 32'(overlap), 32'd256);
     check("starts held while busy after cfg reset", 32'(settings_stale), 32'd1);
@@ -586,10 +879,12 @@ module tb_registers;
     core_cycles(2);
     check("overlap copy when idle again", 32'(overlap), 32'(OVERLAP_DEFAULT));
     check("starts free when idle again", 32'(settings_stale), 32'd0);
+    check("starts accepted when idle again", 32'(start_enable), 32'd1);
+    expect_write(ADDR_CTRL, 32'd0, 4'hF, OKAY);
     writes_before = memory_writes;
     reads_before = memory_reads;
 
-    // a write waiting as the reset ends is served normally
+    // RESPONSE accesses after the cfg reset act once each
     expect_write(16'h4104, 32'h0000_0104, 4'hF, OKAY);
     expect_read(16'h4100, 32'h0000_0100, OKAY);
     expect_read(16'h4104, 32'h0000_0104, OKAY);
@@ -602,12 +897,12 @@ module tb_registers;
     // cfg reset during a RESPONSE read: the response is dropped
     memory_latency = 30;
     reads_before = memory_reads;
-    @(negedge cfg_clk);
+    cfg_tick();
     arvalid = 1'b1;
     araddr = 16'h4100;
     rready = 1'b0;
     do @(posedge cfg_clk); while (!arready);
-    @(negedge cfg_clk);
+    cfg_tick();
     arvalid = 1'b0;
     core_cycles(6);
     cfg_rst_n = 1'b0;
@@ -622,7 +917,7 @@ module tb_registers;
     expect_read(16'h4108, 32'h0000_0108, OKAY);
 
     // cfg reset while a write is offered: no transfer until the reset ends
-    @(negedge cfg_clk);
+    cfg_tick();
     cfg_rst_n = 1'b0;
     awvalid = 1'b1;
     awaddr = ADDR_SHIFT;
@@ -633,17 +928,17 @@ module tb_registers;
     core_cycles(8);
     cfg_rst_n = 1'b1;
     do @(posedge cfg_clk); while (!(awready && wready));
-    @(negedge cfg_clk);
+    cfg_tick();
     awvalid = 1'b0;
     wvalid = 1'b0;
     do @(posedge cfg_clk); while (!bvalid);
     check("write after cfg reset", 32'(bresp), 32'(OKAY));
-    @(negedge cfg_clk);
+    cfg_tick();
     bready = 1'b0;
     expect_read(ADDR_SHIFT, 32'd9, OKAY);
 
     // a transfer offered on the edge that a cfg reset asserts is not taken
-    @(negedge cfg_clk);
+    cfg_tick();
     arvalid = 1'b1;
     araddr = ADDR_ID;
     rready = 1'b1;
@@ -657,6 +952,11 @@ module tb_registers;
     core_cycles(8);
 
     check("transfers in reset", 32'(transfers_in_reset), 32'd0);
+    check("AXI outputs up while the cfg reset pin is low", 32'(outputs_up_in_reset), 32'd0);
+    check("edges with a domain reset off its pin timing", 32'(reset_timing_errors), 32'd0);
+    check("requests acted on during a cfg reset", 32'(requests_in_cfg_reset), 32'd0);
+    check("core edges in reset seen", 32'(core_edges_in_reset > 100), 32'd1);
+    check("cfg edges in reset seen", 32'(cfg_edges_in_reset > 20), 32'd1);
     $display("registers: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
       $error("FAIL registers");
