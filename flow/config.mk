@@ -57,6 +57,8 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 5
+# Skew between the core_clk and cfg_clk pins that the crossing paths must hold, ps
+export CLOCK_PAIR_SKEW = 35
 export OR_SEED = 1
 
 # Routing

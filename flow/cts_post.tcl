@@ -43,10 +43,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each SRAM joins the net one buffer above the leaf that clocks the flop
-# driving its address pin 0, so that it sees the clock a little before its
-# input flops. The 50 ps hold of its inputs then needs fewer buffers, and the
-# read path, which has time to spare, pays for it.
+# Each SRAM sees the clock one buffer ahead of the flop that drives its
+# address pin 0, so a little before its input flops. The 50 ps hold of its
+# inputs then needs fewer buffers, and the read path, which has time to spare,
+# pays for it. The SRAM gets a buffer of its own beside the leaf's parent,
+# because its 25 fF clock pin on the parent's net would slow every leaf there.
 set saved [open $::env(RESULTS_DIR)/sram_clocks.tcl r]
 while {[gets $saved line] >= 0} {
   lassign $line name root
@@ -74,8 +75,30 @@ while {[gets $saved line] >= 0} {
       set leaf [[[$iterm getInst] findITerm A] getNet]
     }
   }
+  set parent ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq ""} {
+    error "$name: the net [$leaf getName] above its input flops' leaf is not driven by a buffer"
+  }
   [$inst findITerm clk] connect $leaf
-  puts "SRAM clock: $name on [$leaf getName] (was $root), above [$driver getName]"
+  set units [$block getDbUnitsPerMicron]
+  lassign [$parent getLocation] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins [get_pins $name/clk] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name ${name}_clock -net_name ${name}_clock
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set trunk [[$parent findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $trunk
+  puts "SRAM clock: $name behind [$buffer getName] on [$trunk getName] (was $root), beside [$parent getName], above [$driver getName]"
 }
 close $saved
 
@@ -191,7 +214,16 @@ if {$moved > 0} {
   estimate_parasitics -placement
 }
 
+# Hold budget for the clock pins
+# The chip may bring cfg_clk to its pin earlier or later than core_clk, so the
+# paths between the two clocks are repaired for hold with CLOCK_PAIR_SKEW ps
+# more uncertainty than the constraints give. Only this repair sees it.
+set pair_hold [expr {8 + $::env(CLOCK_PAIR_SKEW)}]
+set_clock_uncertainty -hold $pair_hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold $pair_hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 repair_timing_helper -setup
 repair_timing_helper -hold
+read_sdc $::env(PROJECT_SDC)
 detailed_placement
 check_placement -verbose

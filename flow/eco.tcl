@@ -13,6 +13,11 @@ read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
+# Hold budget for the clock pins, as in the repair after the clock tree
+set pair_hold [expr {8 + $::env(CLOCK_PAIR_SKEW)}]
+set_clock_uncertainty -hold $pair_hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold $pair_hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 set block [ord::get_db_block]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set hold_margin $::env(ECO_HOLD_MARGIN)
