@@ -10,14 +10,14 @@ CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_2
 LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
 MODEL_DEFAULTS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import cde_model as m; print("+scale=%06X +shift=%X" % (m.SCALE_DEFAULT, m.SHIFT_DEFAULT))')
 
-.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary unit
+.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary clock-pair margins unit
 
 # Model self-checks and the unit benches
 unit:
 	python3 model/test_model.py
 	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
 
-checks: scan-sim xcheck reset-paths vt-mix clock-report place-summary
+checks: scan-sim xcheck reset-paths vt-mix clock-report place-summary clock-pair
 
 # The top-level bench must fail each broken copy of the RTL that
 # tests/review/make_variant.py writes for the second review's cases, in the
@@ -134,6 +134,37 @@ place-summary: $(CHECK_DIR)/report_place.log $(CHECK_DIR)/check_floorplan.log
 	python3 signoff/scripts/place_summary.py --report $(CHECK_DIR)/report_place.log \
 	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/place_summary.txt
 
+# Paths between core_clk and cfg_clk, and the margins, on the routed block.
+# They read sign-off's parasitics where a sign-off run newer than the final
+# DEF left them, and the flow's otherwise.
+CLOCK_PAIR_MIN ?= 35
+CORNER_SPEF = spef=$(SIGNOFF_OUT)/parasitics/$${corner\#*:}.spef; \
+  [ $$spef -nt $(RESULTS)/6_final.def ] || spef=$(RESULTS)/6_final.spef
+
+clock-pair: $(RESULTS)/6_final.gds
+	rm -rf $(CHECKS)/clock_pair && mkdir -p $(CHECKS)/clock_pair
+	for corner in slow:SS fast:FF; do \
+	  name=$${corner%:*}; $(CORNER_SPEF); \
+	  CORNER=$$name CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=sdc/cde_engine_func.sdc \
+	    OUT=$(abspath $(CHECKS)/clock_pair) MIN_SKEW=$(CLOCK_PAIR_MIN) \
+	    LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	    $(LAYOUT_BATCH) flow/scripts/clock_pair_skew.tcl > $(CHECKS)/clock_pair/$$name.log 2>&1 \
+	    || { grep -E "^(Clock pair|FAIL|clock_pair_skew)" $(CHECKS)/clock_pair/$$name.log; exit 1; }; \
+	done
+	grep -h -E "^(Clock pair|clock_pair_skew)" $(CHECKS)/clock_pair/slow.log $(CHECKS)/clock_pair/fast.log
+
+margins: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)/margins
+	for corner in slow:SS fast:FF; do \
+	  name=$${corner%:*}; $(CORNER_SPEF); \
+	  CORNER=$$name CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=sdc/cde_engine_func.sdc \
+	    LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	    $(LAYOUT_BATCH) flow/scripts/margins.tcl > $(CHECKS)/margins/$$name.log 2>&1 \
+	    || { grep -E "^(FAIL|margins)" $(CHECKS)/margins/$$name.log; exit 1; }; \
+	  sed -n '/^Margins at/,$$p' $(CHECKS)/margins/$$name.log > $(CHECKS)/margins/$$name.txt; \
+	done
+	grep -h -E "^(Margins at|margins:)" $(CHECKS)/margins/slow.txt $(CHECKS)/margins/fast.txt
+
 # Every check above must fail on a broken input
 checks-bad: $(CELL_MODELS)
 	mkdir -p $(CHECKS)/bad
@@ -168,4 +199,10 @@ checks-bad: $(CELL_MODELS)
 	    echo "place-summary passed $$placed placed instances"; exit 1; fi; \
 	  echo "place-summary, $$placed placed instances:"; grep "FAIL" $(CHECKS)/bad/place_summary_$$placed.log | sed 's/^/  /'; \
 	done
+	(cat sdc/cde_engine_func.sdc; echo 'set_clock_groups -asynchronous -group core_clk -group cfg_clk') > $(CHECKS)/bad/clock_groups.sdc
+	if CORNER=fast CHECK_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(CHECKS)/bad/clock_groups.sdc \
+	  OUT=$(abspath $(CHECKS)/bad/clock_pair) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/clock_pair_skew.tcl > $(CHECKS)/bad/clock_pair.log 2>&1; then \
+	  echo "clock_pair_skew passed with the two clocks made asynchronous"; exit 1; fi
+	echo "clock-pair, clocks made asynchronous:"; grep -m2 "FAIL" $(CHECKS)/bad/clock_pair.log | sed 's/^/  /'
 	echo "checks-bad: every check failed on its broken input"
