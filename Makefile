@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
-.PHONY: libs synth floorplan place cts route eco final handoff picture-route signoff check check-bad equiv early congestion picture ci clean
+.PHONY: libs synth floorplan place cts route eco final picture-route signoff check check-bad equiv early congestion picture ci clean
 
 # Libraries
 libs: $(LIBS_MK)
@@ -109,24 +109,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_eco.odb flow/final_pre.tcl
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds
 	test -s $(RESULTS)/6_final.def -a -s $(RESULTS)/6_final.v -a -s $@
-
-# Hand-off views. The Liberty model is written from constraints without the
-# driving cells, which would otherwise be counted into every arc of the model.
-HANDOFF := $(BUILD)/handoff
-handoff: $(RESULTS)/6_final.gds vt-mix
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/cde_engine.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/cde_engine.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/cde_engine.spef
-	cp sdc/cde_engine_func.sdc sdc/cde_engine_shift.sdc $(HANDOFF)/
-	grep -v "^set_driving_cell" sdc/cde_engine_func.sdc > $(HANDOFF)/view.sdc
-	RESULTS=$(RESULTS) HANDOFF=$(abspath $(HANDOFF)) VIEW_SDC=$(HANDOFF)/view.sdc LIBS_SS="$(LIBS_SS)" \
-	  LIBS_MACRO="$(LIBS_MACRO)" $(LAYOUT_BATCH) flow/scripts/handoff.tcl > $(HANDOFF)/views.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/views.log; exit 1)
-	rm $(HANDOFF)/view.sdc
-	cp $(CHECKS)/vt_mix.rst $(HANDOFF)/
-	test -s $(HANDOFF)/cde_engine.lef -a -s $(HANDOFF)/cde_engine_ss.lib
-	ls -l $(HANDOFF)
 
 # Picture of the routed layout
 picture-route: $(RESULTS)/6_final.gds
@@ -221,3 +203,4 @@ ci:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv
 include checks.mk
+include handoff.mk

@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import read_netlist  # noqa: E402
@@ -29,15 +30,19 @@ def lef_areas(paths):
     return areas
 
 
-def classify(master, kind):
-    """Row of the table that a master belongs to."""
+PHYSICAL_KINDS = {"TAPCELL": "taps", "FILLER": "fill", "DECAP": "decap"}
+
+
+def classify(master, kind, split=False):
+    """Row of the table that a master belongs to; with split, taps, fill and decap stand apart."""
     if kind == "macro":
         return "SRAM macros"
     flavour = next((name for suffix, name in FLAVOURS if master.endswith("_ASAP7_75t" + suffix)), None)
     if flavour is None:
         return None
-    if PHYSICAL.match(master):
-        return f"physical, {flavour}"
+    physical = PHYSICAL.match(master)
+    if physical:
+        return f"{PHYSICAL_KINDS[physical.group(1)] if split else 'physical'}, {flavour}"
     return flavour
 
 
@@ -58,6 +63,13 @@ def stage_masters(path, areas, macros):
     return rows
 
 
+def tables_of(lines):
+    """The lines from the first stage's heading on, without the comment and the preamble."""
+    first = next((index for index in range(len(lines) - 1)
+                  if lines[index] and set(lines[index + 1]) == {"-"}), len(lines))
+    return [line.rstrip() for line in lines[first:] if line.strip()]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stages", nargs="+",
@@ -65,12 +77,21 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEF files for netlist areas")
     parser.add_argument("--macro", action="append", default=[], help="master name of a macro")
     parser.add_argument("--output", required=True, help="reStructuredText file")
+    parser.add_argument("--split-physical", action="store_true", help="taps, fill and decap in rows of their own")
+    parser.add_argument("--comment", default="", help="a reStructuredText comment above the title")
+    parser.add_argument("--preamble", default="", help="a paragraph between the title and the first table")
+    parser.add_argument("--against", help="a committed table that must give the same counts and areas")
     args = parser.parse_args()
 
     areas = lef_areas(args.lef)
     failures = []
-    order = ["RVT", "LVT", "SLVT", "physical, RVT", "physical, LVT", "physical, SLVT", "SRAM macros"]
-    text = ["Vt mix", "======", ""]
+    kinds = ["taps", "decap", "fill"] if args.split_physical else ["physical"]
+    order = ["RVT", "LVT", "SLVT"] + [f"{kind}, {flavour}" for kind in kinds for flavour in ("RVT", "LVT", "SLVT")]
+    order.append("SRAM macros")
+    text = [f".. {args.comment}", ""] if args.comment else []
+    text += ["Vt mix", "======", ""]
+    if args.preamble:
+        text += textwrap.wrap(args.preamble, 79, break_on_hyphens=False) + [""]
     for stage in args.stages:
         label, path = stage.split("=", 1)
         if not os.path.exists(path):
@@ -78,7 +99,7 @@ def main():
             continue
         totals = {row: [0, 0.0] for row in order}
         for master, count, area, kind in stage_masters(path, areas, args.macro):
-            row = classify(master, kind)
+            row = classify(master, kind, args.split_physical)
             if row is None:
                 failures.append(f"{label}: {master} has no Vt flavour")
                 continue
@@ -102,6 +123,17 @@ def main():
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(text))
+    if args.against:
+        try:
+            with open(args.against) as handle:
+                committed = handle.read().split("\n")
+        except OSError as error:
+            committed = None
+            failures.append(f"{args.against}: {error}")
+        if committed is not None and tables_of(committed) != tables_of(text):
+            failures.append(f"{args.against} differs from these tables; make handoff-tables writes it again")
+        elif committed is not None:
+            print(f"vt mix: {args.against} gives the same counts and areas")
     for failure in failures:
         print(f"FAIL vt mix: {failure}")
     if failures:

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Broken copies of the hand-off views, each with one fault that its check must find.
+
+    make_bad.py KIND INPUT OUTPUT
+"""
+
+import re
+import sys
+
+
+def replace_once(text, pattern, replacement, kind):
+    changed, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"make_bad: {kind}: the pattern {pattern!r} matches nothing")
+    return changed
+
+
+def lef_size(text):
+    """The macro one site wider than the die."""
+    size = re.search(r"^(\s*SIZE\s+)([\d.]+)( BY )", text, re.M)
+    return replace_once(text, r"^(\s*SIZE\s+)[\d.]+( BY )", rf"\g<1>{float(size.group(2)) + 0.054:.3f}\g<2>", "lef_size")
+
+
+def lef_pin(text):
+    """in_valid one M4 track (48 nm) north of its place in the DEF."""
+    def move(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+        return f"{match.group(1)}{x0:g} {y0 + 0.048:.3f} {x1:g} {y1 + 0.048:.3f} ;"
+    return replace_once(text, r"(PIN in_valid\n(?:.*\n)*?\s*RECT\s+)([-\d. ]+?)\s*;", move, "lef_pin")
+
+
+def lef_supply(text):
+    """One VDD strap left out of the pin."""
+    return replace_once(text, r"(PIN VDD\n(?:.*\n)*?\s*LAYER M9 ;\n)\s*RECT[^\n]*\n", r"\g<1>", "lef_supply")
+
+
+def lef_obstruction(text):
+    """No obstruction on M6."""
+    return replace_once(text, r"^\s*LAYER M6 ;\n(\s*RECT[^\n]*\n)+", "", "lef_obstruction")
+
+
+def def_pin(text):
+    """in_valid one M4 track north in the DEF, where the pin table is taken from."""
+    def move(match):
+        return f"{match.group(1)}{match.group(2)} {int(match.group(3)) + 48} )"
+    return replace_once(text, r"(- in_valid \+ NET in_valid[^;]*?\+ PLACED \( )(\d+) (\d+) \)", move, "def_pin")
+
+
+def liberty_clock(text):
+    """cfg_clk named cfg_clock in the model."""
+    changed = text.replace('pin("cfg_clk")', 'pin("cfg_clock")').replace('related_pin : "cfg_clk"', 'related_pin : "cfg_clock"')
+    if changed == text:
+        sys.exit("make_bad: liberty_clock: no pin cfg_clk in the model")
+    return changed
+
+
+def sdc_case(text):
+    """The functional constraints without their case analysis of the test pins."""
+    changed = re.sub(r"^set_case_analysis [^\n]*\n", "", text, flags=re.M)
+    if changed == text:
+        sys.exit("make_bad: sdc_case: no set_case_analysis")
+    return changed
+
+
+def vt_table(text):
+    """One RVT cell more in the first table of the committed Vt mix."""
+    def more(match):
+        return f"{match.group(1)}{int(match.group(2).replace(',', '')) + 1:,}"
+    return replace_once(text, r"(\* - RVT\n\s+- )([\d,]+)", more, "vt_table")
+
+
+def netlist_slvt(text):
+    """One inverter of the final netlist swapped for its SLVT twin."""
+    return replace_once(text, r"^(\s*)INVx1_ASAP7_75t_R ", r"\g<1>INVx1_ASAP7_75t_SL ", "netlist_slvt")
+
+
+def netlist_function(text):
+    """One AND gate of the final netlist turned into an OR gate with the same pins."""
+    return replace_once(text, r"^(\s*)AND2x2_ASAP7_75t_R ", r"\g<1>OR2x2_ASAP7_75t_R ", "netlist_function")
+
+
+TEXT_KINDS = {function.__name__: function for function in
+              (lef_size, lef_pin, lef_supply, lef_obstruction, def_pin, liberty_clock, sdc_case, vt_table,
+               netlist_slvt, netlist_function)}
+
+
+def gds(kind, source, target):
+    """gds_slvt: one cell renamed to its SLVT twin; gds_sram: one SRAM instance deleted;
+    gds_outline: a shape outside the die."""
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(source)
+    top = layout.top_cells()[0]
+    if kind == "gds_slvt":
+        cell = next((cell for cell in layout.each_cell() if cell.name.endswith("_ASAP7_75t_R")), None)
+        if cell is None:
+            sys.exit("make_bad: gds_slvt: no RVT cell")
+        cell.name = cell.name[:-len("_R")] + "_SL"
+    elif kind == "gds_sram":
+        instance = next((instance for instance in top.each_inst() if instance.cell.name == "fakeram7_2048x39"), None)
+        if instance is None:
+            sys.exit("make_bad: gds_sram: no SRAM instance")
+        instance.delete()
+    elif kind == "gds_outline":
+        box = top.bbox()
+        top.shapes(layout.layer(19, 0)).insert(kdb.Box(box.right, box.top, box.right + 1000, box.top + 1000))
+    else:
+        sys.exit(f"make_bad: unknown kind {kind}")
+    layout.write(target)
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    kind, source, target = sys.argv[1:]
+    if kind.startswith("gds_"):
+        gds(kind, source, target)
+    elif kind in TEXT_KINDS:
+        with open(source) as handle:
+            text = handle.read()
+        with open(target, "w") as handle:
+            handle.write(TEXT_KINDS[kind](text))
+    else:
+        sys.exit(f"make_bad: unknown kind {kind}; one of {', '.join(TEXT_KINDS)}, gds_slvt, gds_sram, gds_outline")
+    print(f"make_bad: {kind}: {target}")
+
+
+if __name__ == "__main__":
+    main()
