@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Equivalence of the placed netlist with the RTL: gatesyn writes the reference, eqcheck proves it
+# Equivalence of a layout netlist with the RTL: gatesyn writes the reference, eqcheck proves it
 #   tclsh tools/equiv.tcl WORK NETLIST STAGES ROTATORS THREADS
 # RTL_FILES, LIBS_SS and LIBS_MACRO come from the environment.
 
@@ -59,8 +59,16 @@ puts $job "log_file: eqcheck.log"
 close $job
 
 cd $work
+# eqcheck ends 0 on a proof, 1 on a difference and 2 without an answer; only 0 passes
 if {[catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]} {
-  puts stderr "equiv: eqcheck did not prove the netlist ($message)"
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 1} {
+    puts stderr "equiv: [file tail $netlist] differs from the RTL (eqcheck ended 1)"
+  } elseif {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 2} {
+    puts stderr "equiv: eqcheck gave no answer on [file tail $netlist] (ended 2)"
+  } else {
+    puts stderr "equiv: eqcheck did not run on [file tail $netlist] ($message)"
+  }
   exit 1
 }
-puts "equiv: the placed netlist equals the RTL"
+puts "equiv: [file tail $netlist] equals the RTL"
