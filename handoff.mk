@@ -152,8 +152,8 @@ handoff-bad:
 	  label=$$1; shift; total=$$((total + 1)); \
 	  if "$$@" > $(HANDOFF_BAD)/$$label.log 2>&1; then \
 	    echo "handoff-bad: the check passed $$label"; failed="$$failed $$label"; \
-	  elif grep -q -E "^FAIL|^equiv:" $(HANDOFF_BAD)/$$label.log; then \
-	    echo "$$label:"; grep -m3 -E "^FAIL|^equiv:" $(HANDOFF_BAD)/$$label.log | sed 's/^/  /'; \
+	  elif grep -q -E "^FAIL|^equiv: .* differs from the RTL" $(HANDOFF_BAD)/$$label.log; then \
+	    echo "$$label:"; grep -m3 -E "^FAIL|^equiv: .* differs from the RTL" $(HANDOFF_BAD)/$$label.log | sed 's/^/  /'; \
 	  else \
 	    echo "handoff-bad: the check of $$label ended without a verdict"; tail -3 $(HANDOFF_BAD)/$$label.log; \
 	    failed="$$failed $$label"; \
