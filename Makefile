@@ -120,11 +120,12 @@ picture-route: $(RESULTS)/6_final.gds
 # Every stage from a clean build to GDS, the whole sign-off and our own checks.
 # The checks run even when sign-off fails, and either failing fails the target.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
 	$(MAKE) check checks || status=1; \
 	exit $$status
