@@ -115,8 +115,12 @@ are named as in ``design.json`` (for example ``test=workload``).
      - Sign-off treats core_clk and cfg_clk as unrelated unless they are
        listed, so every timed crossing fails.
      - low
-     - The sign-off configuration lists the pair under related_clocks.
-     - Sign-off crossings check (``signoff run``, logic group).
+     - The sign-off configuration lists the pair under related_clocks. The
+       crossing paths are also repaired for 35 ps of skew between the two
+       clock pins either way, which the chip must hold.
+     - Sign-off crossings check (``signoff run``, logic group), and the skew
+       that the crossing paths tolerate on the routed block (``make
+       clock-pair``, in ``make signoff``, ``runs/margins.rst``).
 
 Second review
 -------------

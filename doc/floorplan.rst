@@ -192,16 +192,25 @@ clocks and the full setup uncertainty.
 The tree is built from buffers of drive 4 to 12, with its wires priced on M5.
 The SRAM clock pins are taken off before the tree is built, because the tree
 builder would otherwise give the ten macros a tree of their own, clocked well
-before their flops. Afterwards each macro is hung on the net one buffer above
-the leaf that clocks its address flops, so it sees the clock a little before
-its input flops. That serves the macro's 50 ps input hold, and the read path,
-whose register stands beside the read pins, has the time to pay for it. A
+before their flops. Afterwards each macro gets a BUFx12 of its own beside the
+parent of the leaf that clocks its address flops, fed from the parent's input,
+so it sees the clock one buffer ahead of its input flops. That serves the
+macro's 50 ps input hold, and the read path, whose register stands beside the
+read pins, has the time to pay for it. The macro's 25 fF clock pin is kept off
+the parent's own net, because there it slowed every leaf on the net: in an
+earlier layout, which hung the macros straight on that net, 324 registers
+arrived 47 to 93 ps after the rest and the skew at SS was 105.5 ps, against
+32.3 ps now (``runs/margins.rst``). A
 clock gate that the tree builder has given more than 12 leaf buffers (the
 tree of u_ct3 down its column, for example) gets one buffer above each half of
 them, split by height, because the gate's output net would otherwise exceed
 its capacitance limit. Once the tree is built the constraints are read again,
 so that the port delays count from the mean clock arrival at the registers,
-and setup and hold are repaired at the slow and fast corners.
+and setup and hold are repaired at the slow and fast corners. The hold repair
+here and in the ECO gives the paths between core_clk and cfg_clk 35 ps more
+uncertainty than the constraints (``CLOCK_PAIR_SKEW`` in ``flow/config.mk``),
+so that they hold while the chip skews the two clock pins by that much either
+way. ``make clock-pair`` measures what the routed block tolerates.
 
 The port flops must see the clock close to that mean, because the pin budgets
 count from it (sign-off allows 5% of the period). After placement every port

@@ -23,3 +23,7 @@ route_reset,6d13156,1,detailed route,23.3,0.0,8.7,0,0,12062,75634,reset_retiming
 eco_reset,6d13156,1,hold ECO,23.3,0.0,12.8,0,0,12156,76858,reset_retiming.rst
 signoff_reset,6d13156,1,sign-off,30.1,0.0,13.0,0,0,12027,76858,reset_retiming.rst
 make_signoff_reset,6d13156,1,sign-off,30.1,0.0,13.0,0,0,12027,76858,reset_retiming.rst
+cts_sram_buffer,6d13156,1,clock tree,17.7,0.0,5.1,,,11904,73888,margins.rst
+route_sram_buffer,6d13156,1,detailed route,31.1,0.0,7.8,0,0,12053,75283,margins.rst
+eco_sram_buffer,6d13156,1,hold ECO,31.0,0.0,12.2,0,0,12153,76595,margins.rst
+signoff_sram_buffer,6d13156,1,sign-off,40.6,0.0,11.9,0,0,12023,76595,margins.rst
