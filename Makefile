@@ -103,11 +103,12 @@ $(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl
 # database takes the place of the stock fill step, which only copies the
 # routed one on this platform.
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_eco.odb flow/final_pre.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_eco.odb flow/final_pre.tcl flow/scripts/gds_dates.py
 	cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds
+	python3 flow/scripts/gds_dates.py $@
 	test -s $(RESULTS)/6_final.def -a -s $(RESULTS)/6_final.v -a -s $@
 
 # Picture of the routed layout
