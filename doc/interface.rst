@@ -166,6 +166,11 @@ Enable and drain. Clearing ENABLE stops new blocks, lets those in flight finish
 and sets IDLE once the pipeline is empty. The configuration copies used by the
 data path are loaded only while IDLE is 1.
 
+A block counts as in flight for six frames from its in_start, which covers the
+latency and its output, and bubble frames keep the frame phase until then. If
+the last accepted block started at cycle S, a start at S + 24,576 still falls
+on a frame boundary, and any start after it sets a new frame phase.
+
 .. list-table:: Block protocol figures
    :header-rows: 1
 

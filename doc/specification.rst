@@ -298,6 +298,13 @@ Firmware reaches them over AXI4-Lite while the engine is idle. The banks, their
 address and data flops and their read registers are clocked by an ungated branch
 of core_clk, because firmware loads them while the data path clock is stopped.
 
+A response bank is enabled only in a cycle in which it is read or written. The
+stream reads only the bank that holds the bin, and a firmware access enables
+only the bank of its bin, so at most one of the two is enabled in any cycle.
+The other bank stays disabled to save power. The ports don't show this rule, so
+the testbench can't check it, and ``tests/mutants/README.rst`` proves instead
+that enabling the other bank as well changes no port.
+
 Memories
 --------
 

@@ -79,6 +79,24 @@ module cde_axi_master (
     last_tick = $realtime;
   endtask
 
+  // Address, data and strobes carry random values on every channel whose
+  // valid is low, from the tick after each handshake on, so that a slave that
+  // takes them without valid, or after the handshake, writes the wrong word.
+  function automatic void idle_payload();
+    if (!awvalid)
+      awaddr = 16'($urandom);
+    if (!wvalid) begin
+      wdata = $urandom;
+      wstrb = 4'($urandom);
+    end
+    if (!arvalid)
+      araddr = 16'($urandom);
+  endfunction
+
+  always @(negedge core_clk)
+    if (cfg_clk)
+      idle_payload();
+
   // Ready held high on both response channels between transfers too, or not
   task automatic hold_ready(input bit value);
     ready_held = value;
@@ -134,10 +152,10 @@ module cde_axi_master (
     align();
     while (address_open || data_open) begin
       awvalid = address_open && waited >= aw_delay;
-      awaddr = awvalid ? address : 16'h0;
+      awaddr = awvalid ? address : 16'($urandom);
       wvalid = data_open && waited >= w_delay;
-      wdata = wvalid ? data : 32'h0;
-      wstrb = wvalid ? strobe : 4'h0;
+      wdata = wvalid ? data : $urandom;
+      wstrb = wvalid ? strobe : 4'($urandom);
       if (awvalid && awready)
         address_open = 0;
       if (wvalid && wready)
@@ -157,10 +175,8 @@ module cde_axi_master (
       end
     end
     awvalid = 0;
-    awaddr = 0;
     wvalid = 0;
-    wdata = 0;
-    wstrb = 0;
+    idle_payload();
   endtask
 
   task automatic do_write_response(output int status);
@@ -238,7 +254,7 @@ module cde_axi_master (
       end
     end
     arvalid = 0;
-    araddr = 0;
+    idle_payload();
   endtask
 
   task automatic do_read_response(output logic [31:0] data, output int status);
@@ -327,12 +343,12 @@ module cde_axi_master (
     align();
     while (!(write_done && read_done)) begin
       awvalid = address_open;
-      awaddr = address_open ? write_address : 16'h0;
+      awaddr = address_open ? write_address : 16'($urandom);
       wvalid = data_open;
-      wdata = data_open ? data : 32'h0;
-      wstrb = data_open ? strobe : 4'h0;
+      wdata = data_open ? data : $urandom;
+      wstrb = data_open ? strobe : 4'($urandom);
       arvalid = read_open;
-      araddr = read_open ? read_address : 16'h0;
+      araddr = read_open ? read_address : 16'($urandom);
       bready = ready_held || !address_open && !data_open && !write_done;
       rready = ready_held || !read_open && !read_done;
       if (bready && bvalid) begin
@@ -373,12 +389,9 @@ module cde_axi_master (
       end
     end
     awvalid = 0;
-    awaddr = 0;
     wvalid = 0;
-    wdata = 0;
-    wstrb = 0;
     arvalid = 0;
-    araddr = 0;
+    idle_payload();
     bready = ready_held;
     rready = ready_held;
     if (write_done && read_done && write_tick > read_tick)

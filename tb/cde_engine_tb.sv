@@ -1029,6 +1029,38 @@ module cde_engine_tb;
     wait_idle();
     check_registers();
     check_register(RESPONSE + 16'(4 * 9), response_words[9][31:0]);
+
+    one_edge_core_resets();
+  endtask
+
+  // Core resets with the pin low across one rising edge, which keep the
+  // domain in reset for three edges. The input corner turn starts to read a
+  // block 4,032 cycles after its first sample arrives, so each reset is placed
+  // around that read, and a whole block follows in the first cycle after it.
+  // A read marker that the reset left behind would frame that block wrongly.
+  task automatic one_edge_core_resets();
+    longint began;
+    longint released;
+    int first_after;
+
+    for (int offset = 4031; offset <= 4035; offset++) begin
+      queue_block(offset % 8, 1, cycle + 10, -1, FRAME - 96);
+      wait_stream();
+      began = start_cycles[start_cycles.size() - 1];
+      while (cycle < began + offset)
+        @(negedge core_clk);
+      drive_core_reset(0);
+      drive_core_reset(1);
+      released = cycle;
+      first_after = blocks_started;
+      queue_block((offset + 1) % 8, 1, released + 4);
+      wait_stream();
+      if (start_cycles[first_after] != released + 4 || start_histories[first_after] != 5'b01111)
+        fail($sformatf("the block after the one-edge core reset at offset %0d did not start where the bench placed it",
+                       offset));
+      wait_idle();
+    end
+    check_registers();
   endtask
 
   task automatic run_cfg_reset();
@@ -1145,6 +1177,35 @@ module cde_engine_tb;
     configure(768, scale, shift);
     configure(case_overlap, scale, shift);
     check_response(11, 11, 1);
+
+    restart_after_drain();
+  endtask
+
+  // A block counts as in flight for six frames from its start. Each block here
+  // starts where the last one's drain ends, still a frame boundary, and then
+  // one to three cycles later, where it sets a new frame phase. ENABLE is
+  // cleared and set again during each drain.
+  task automatic restart_after_drain();
+    longint last;
+    int index;
+
+    set_enable(1);
+    queue_block(5, 1, cycle + 10);
+    wait_started(blocks_started + 1, 0);
+    for (int delay = 0; delay < 4; delay++) begin
+      last = start_cycles[start_cycles.size() - 1];
+      set_enable(0);
+      set_enable(1);
+      index = start_cycles.size();
+      queue_block((6 + delay) % 8, 1, last + 6 * FRAME + delay);
+      wait_started(index + 1, 0);
+      if (start_cycles[index] != last + 6 * FRAME + delay)
+        fail($sformatf("the block %0d cycles after a drain started at cycle %0d, not %0d", delay,
+                       start_cycles[index], last + 6 * FRAME + delay));
+    end
+    wait_stream();
+    wait_idle();
+    check_registers();
   endtask
 
   task automatic run_saturation();
