@@ -186,14 +186,15 @@ picture: $(RESULTS)/3_place.odb
 	  LIBS_TECH_LEF=$(LIBS_TECH_LEF) LIBS_CELL_LEF=$(LIBS_CELL_LEF) LIBS_EXTRA_LEF=$(LIBS_EXTRA_LEF) \
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
-# Everything that CI runs: sign-off's source checks beside the layout through
-# placement, its own checks, the reset path check, the equivalence check and
-# sign-off's early checks
+# Everything that CI runs: sign-off's source checks, the unit benches, the
+# broken RTL copies, the mutant proofs and the random-start run beside the
+# layout through placement, its own checks, the reset path check, the
+# equivalence check and sign-off's early checks
 ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
-	$(MAKE) unit review-bad > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
+	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
 	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \
 	wait $$unit_tests; unit=$$?; \

@@ -10,7 +10,7 @@ CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_2
 LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
 MODEL_DEFAULTS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import cde_model as m; print("+scale=%06X +shift=%X" % (m.SCALE_DEFAULT, m.SHIFT_DEFAULT))')
 
-.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary clock-pair margins unit
+.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary clock-pair margins unit mutant-proofs random-start
 
 # Model self-checks and the unit benches
 unit:
@@ -164,6 +164,50 @@ margins: $(RESULTS)/6_final.gds
 	  sed -n '/^Margins at/,$$p' $(CHECKS)/margins/$$name.log > $(CHECKS)/margins/$$name.txt; \
 	done
 	grep -h -E "^(Margins at|margins:)" $(CHECKS)/margins/slow.txt $(CHECKS)/margins/fast.txt
+
+# Survivors of sign-off's mutant check that no port shows are proved equal to
+# the RTL at the ports of their units, and three broken copies must each show
+# a difference (tests/mutants/README.rst). A proof without an answer fails.
+MUTANT_DIR := $(BUILD)/mutants
+mutant-proofs:
+	mkdir -p $(MUTANT_DIR)
+	for name in 3 90 91 98; do \
+	  sh tests/mutants/prove.sh $$name $(MUTANT_DIR)/$$name > $(MUTANT_DIR)/$$name.log 2>&1 \
+	    || { cat $(MUTANT_DIR)/$$name.log; exit 1; }; \
+	  grep "PROVED" $(MUTANT_DIR)/$$name.log; \
+	done
+	for name in bin live bank; do \
+	  if sh tests/mutants/prove.sh $$name $(MUTANT_DIR)/$$name > $(MUTANT_DIR)/$$name.log 2>&1; then \
+	    echo "mutant-proofs: the broken copy $$name proved equal"; exit 1; fi; \
+	  grep -q "was asserted in frame" $(MUTANT_DIR)/$$name/proof.log \
+	    || { echo "mutant-proofs: no difference found for the broken copy $$name"; cat $(MUTANT_DIR)/$$name.log; exit 1; }; \
+	  echo "mutant-proofs, broken copy $$name: $$(grep -o 'asserted in frame [0-9]*' $(MUTANT_DIR)/$$name/proof.log)"; \
+	done
+
+# Mutant 101 (u_gate_fft_col not held open in reset) shows only from a start
+# state with the engine not busy, which sign-off's all-ones start never gives.
+# test=power_up runs from random two-state register values: the RTL must pass
+# every seed, and the mutant must fail at least one.
+RANDOM_DIR := $(BUILD)/random_start
+RANDOM_SEEDS := $(shell seq 1 24)
+RTL_SIM_FILES = $(1)/cde_pkg.sv $$(ls $(1)/*.sv | grep -v cde_pkg.sv) $(1)/models/ICGx1_ASAP7_75t_R.sv \
+  $(1)/models/fakeram7_2048x39.v $(BENCH_FILES) +test=power_up
+random-start:
+	rm -rf $(RANDOM_DIR) && mkdir -p $(RANDOM_DIR)
+	python3 tests/mutants/make_mutant.py 101 rtl $(RANDOM_DIR)/m101 > /dev/null
+	rm -f $(RANDOM_DIR)/m101/cde_register_pair.sv $(RANDOM_DIR)/m101/cde_tail.sv $(RANDOM_DIR)/m101/fakeram_pins.sv
+	failed=0; caught=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  $(call SIM_RUN,cde_engine_tb) $(call SIM_RANDOM_START,$$seed,cde_engine) $(call RTL_SIM_FILES,rtl) \
+	    > $(RANDOM_DIR)/rtl_$$seed.log 2>&1; \
+	  grep -q "^BENCH PASS" $(RANDOM_DIR)/rtl_$$seed.log || { echo "random-start: the RTL failed seed $$seed"; failed=1; }; \
+	  $(call SIM_RUN,cde_engine_tb) $(call SIM_RANDOM_START,$$seed,cde_engine) $(call RTL_SIM_FILES,$(RANDOM_DIR)/m101) \
+	    > $(RANDOM_DIR)/m101_$$seed.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $(RANDOM_DIR)/m101_$$seed.log; then caught=$$((caught + 1)); \
+	  elif ! grep -q "^BENCH PASS" $(RANDOM_DIR)/m101_$$seed.log; then echo "random-start: mutant 101, seed $$seed, no verdict"; failed=1; fi; \
+	done; \
+	echo "random-start: the RTL passed $$(grep -l '^BENCH PASS' $(RANDOM_DIR)/rtl_*.log | wc -l) of $(words $(RANDOM_SEEDS)) seeds, mutant 101 failed $$caught"; \
+	test $$failed -eq 0 -a $$caught -gt 0
 
 # Every check above must fail on a broken input
 checks-bad: $(CELL_MODELS)
