@@ -2,56 +2,110 @@ Integration notes
 =================
 
 The engine is one hardened block, cde_engine, that the receiver DSP places 256
-times. These notes give what the chip needs to place, clock, power and test
-it. Ports and registers are in ``doc/interface.rst``, and the outline, pins
-and grid in ``doc/floorplan.rst``.
+times. These notes give what the chip needs to place, clock, power, test and
+time it. Ports and registers are in ``doc/interface.rst``, and the outline and
+grid in ``doc/floorplan.rst``. Every figure below comes from the release
+layout and its sign-off run (``runs/release_1_0.rst``) unless another run is
+named.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database as it stands, checks each one and lists their SHA-256 sums in
+``build/handoff/SHA256SUMS``. It starts no layout step, and it fails if the
+final files change while the views are written. ``make handoff-bad`` runs
+every check on broken copies of the views and fails unless each check fails.
+The release notes (``doc/release_1_0.rst``) give the checksums of the release.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
-     - the routed block with fill, SRAMs as the kit's abstracts
-   * - LEF
-     - abstract with the block's pin order and its M1 to M9 obstructions
-   * - Verilog
-     - the final netlist, scan chains stitched
-   * - Liberty
-     - timing model at SS, 0.63 V, 100 C
-   * - SPEF
+     - Checked by
+   * - ``cde_engine.gds``
+     - the routed block with fill; the ten SRAMs are references to the
+       kit's fakeram7_2048x39, which has no layout of its own
+     - ``check_gds.py``: one top cell cde_engine whose extent is the die,
+       ten references to fakeram7_2048x39, no SLVT cell
+   * - ``cde_engine.lef``
+     - abstract of the die with the signal pins, VDD and VSS as pins on the
+       M9 straps (2 um wide, each rail every 6 um), obstructions on M1 to M8
+       over the die with a notch at each signal pin, and on M9 between the
+       straps
+     - ``check_lef.py``: size equal to the DEF's die and the frozen outline,
+       every signal pin of the final DEF with the same name, direction,
+       layer, edge and shape, a supply pin on every M9 strap at the 6 um
+       pitch, every layer covered except within 1 um of a pin
+   * - ``cde_engine.v``
+     - the final netlist, scan chains stitched, without taps, decap or fill
+     - the equivalence checker against the RTL, and ``vt_mix.py`` (no SLVT)
+   * - ``cde_engine_ss.lib``
+     - timing model at SS, 0.63 V, 100 C, functional mode
+     - ``check_liberty.tcl``, below
+   * - ``cde_engine.spef``
      - parasitics of the routed block
-   * - SDC
-     - the functional and shift constraints
-   * - Vt mix
-     - count and area of cells per threshold voltage
+     - read by the Liberty and SDC checks
+   * - ``cde_engine_func.sdc``, ``cde_engine_shift.sdc``
+     - the constraints of each mode, with the reference pins of the port
+       delays resolved on the final layout, so they need no helper script
+     - ``check_sdc.tcl``: every endpoint of the hand-off netlist gets the
+       slack, within 0.5 ps, that the project's constraints give it
+   * - ``vt_mix.rst``, ``pin_order.rst``
+     - cells per Vt (``doc/vt_mix.rst``) and the pin order with edge, layer
+       and offset (``doc/pin_order.rst``)
+     - the committed documents must equal them
 
-The SRAM timing rests on its one typical view, derated by 10%, so every figure
-that involves the SRAMs is an estimate.
+The timing model names core_clk and cfg_clk as clocks. Its setup and hold
+checks carry the block's clock latency and the sign-off derates. Its
+clock-to-output arcs are not derated, with the earliest times in the groups
+that have an sdf_cond, so the chip should derate the model's delay arcs as it
+does its own cells, and not its checks. The model is written with only the
+slow corner loaded and from constraints without the driving cells. Timed alone
+in OpenSTA against flat timing of the block at SS, the model is at most 2.5 ps
+optimistic and 3.8 ps pessimistic, except for hold at 25 AXI inputs
+(s_axi_araddr[2] to [15], s_axi_wdata[1] to [11]), where it asks for 17 to
+20 ps more than the block needs. Those paths pass the A2 input of an AO32
+gate, which the model writer's timer gives about 15 ps less delay than
+OpenSTA. The check fails a model that is over 5 ps off either way, except for
+those 25 checks, which may be up to 25 ps pessimistic. The SRAM timing rests
+on its one typical view, derated by 10%, so every figure that involves the
+SRAMs is an estimate.
 
 Placement and pins
 ------------------
 
-The sample ports face the distributor on the west edge and the collector on
-the east edge. The AXI4-Lite slave, clocks, resets and scan ports are on the
-south edge, the AXI group under the middle of the block. The north edge has no
-pins, so blocks can be stacked north to south with their power straps joined.
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh.
+The die is 277.40 x 201.96 um and the core 275.24 x 199.80 um. The sample
+ports face the distributor on the west edge and the collector on the east
+edge. The AXI4-Lite slave, clocks, resets and scan ports are on the south
+edge, the AXI group under the middle of the block. The north edge has no pins,
+so blocks can be stacked north to south with their power straps joined. The
+block uses M1 to M7 for signals and M8 and M9 for its power mesh, so the chip
+may route over it on M8 and above only along its own straps. The pin order,
+with each pin's edge, layer and offset, is in ``doc/pin_order.rst``, which is
+generated from the final DEF.
 
 Clocks
 ------
 
 core_clk runs at 850 MHz. cfg_clk must come from the chip's divide-by-two of
-core_clk, with its rising edges at the block's pins aligned with every other
-rising edge of core_clk, because the paths between the two are timed, not
-synchronized. The block's own trees are balanced against each other from the
-pins, so the chip must deliver the two edges together within its own skew
-budget. In shift mode both pins carry the 100 MHz tester clock.
+core_clk, with its rising edges at the block's pins on every other rising edge
+of core_clk, because the paths between the two are timed, not synchronized.
+The two trees inside the block are not balanced against each other: cfg_clk
+reaches its registers through one or two cells, about 105 ps after its pin at
+SS, and core_clk in seven levels, about 360 ps after its pin. The crossing
+paths are repaired for that, and for 35 ps of skew between the two pins either
+way.
+
+The chip must therefore deliver the two pins together, not the two trees. On
+the routed block the crossing paths hold while cfg_clk reaches its pin up to
+91.6 ps later or up to 75.6 ps earlier than core_clk (setup at SS and hold at
+FF, in func mode, with sign-off's parasitics, ``make clock-pair``,
+``runs/margins.rst``). The chip's divider and trees must keep the skew
+between the two pins inside that window at every corner, and we ask for 35 ps
+either way as the budget. In shift mode both pins carry the 100 MHz tester
+clock.
 
 Port timing
 -----------
@@ -64,7 +118,7 @@ Port timing
      - Delay outside the block
    * - in_valid, in_start, in_sample (inputs), in_accept (output)
      - core_clk
-     - 765 ps, counted from the mean clock arrival at the block's registers
+     - 765 ps
    * - out_valid, out_start, out_sample
      - core_clk
      - 530 ps
@@ -75,35 +129,70 @@ Port timing
      - shift clock
      - 5 ns
 
-Each input is timed with a BUFx4 driver and each output with a 10 fF load.
+Port delays count from the mean clock arrival at the block's registers, and
+the port flops stand within 5% of the period of that mean. Each input is timed
+with a BUFx4 driver and each output with a 10 fF load. The Liberty model gives
+the block's own share of each path for the chip's timing, and the chip's
+flat timing of a block has read hold a few ps worse than the block alone, so
+the block keeps 10 ps of hold margin at its ends.
 
 Resets
 ------
 
-core_rst_n and cfg_rst_n are asserted asynchronously and released inside the
-block through two-flop synchronizers. Either can be pulsed alone. The chip must
-hold each one low for at least two cycles of its clock.
+core_rst_n and cfg_rst_n may assert at any time and are released by the chip
+synchronously or not. Each pin clears its synchronizer's two capture flops at
+once, and two plain flops retime their output. The domain is in reset from the
+third rising edge of its clock after the pin falls, and runs again from the
+fifth rising edge after the pin rises. The AXI ready, valid and read data
+outputs alone fall at once with cfg_rst_n. Either reset can be pulsed alone,
+and what each does is in ``doc/interface.rst``. The chip must hold each pin
+low for at least two cycles of its clock.
+Inside the block the reset pins reach only their synchronizers and the AXI
+output gates (``make reset-paths``).
 
 Test
 ----
 
-Scan is full, with eight chains between scan_in[7:0] and scan_out[7:0],
-balanced within 10%, shifted at 100 MHz with scan_en and scan_mode high. The
-ASAP7 scan flop has only an inverting output, so a chain inverts once per flop,
-and the pattern generator must take each chain's parity from the netlist. The
-chain that passes from core_clk to cfg_clk flops does so through a lockup
-latch. The reset synchronizers are bypassed by scan_mode and are not in any
-chain.
+Scan is full, with 16,606 flops in eight chains between scan_in[7:0] and
+scan_out[7:0] of 2,075 or 2,076 flops each, shifted at 100 MHz with scan_en
+and scan_mode high. scan_en opens every clock gate through its test enable,
+and scan_mode bypasses the reset synchronizers, whose flops stay out of the
+chains. In functional mode both are held low. The ASAP7 scan flop has only an
+inverting output, so a chain inverts once per flop, and the pattern generator
+must take each chain's parity from the netlist. The one chain that passes
+from core_clk to cfg_clk flops does so through a lockup latch (DLLx1,
+scan_lockup_7). ``make scan-sim`` shifts a pattern through every chain of the
+placed and final netlists.
 
 Power
 -----
 
-The block's supply is VDD and VSS on the M9 straps of its grid. The chip feeds
-them from bumps on a 100 um pitch, and the block's IR analysis feeds each rail
-at six bump sites on that pitch, each taken as a 16 um pad joining every M9
-strap of its rail under it (``doc/floorplan.rst`` gives the sites). The static drop
-is then 1.54% on VDD and 1.44% on VSS at the workload's power of 86.7 mW, an
-estimate because the SRAM power rests on its abstract model. The 3% static drop of the specification is the drop
-inside the block, and it adds to the drop in the chip's grid above it, so the
-chip must keep its own share within what is left of its total budget. Each SRAM
-is counted at 4 mW at full activity, from its abstract model.
+The block's supply is VDD and VSS on the M9 straps of its grid, a pair every 6
+um. The chip feeds them from bumps on a 100 um pitch, and the block's IR
+analysis feeds each rail at six bump sites on that pitch, each taken as a 16 um
+pad joining every M9 strap of its rail under it (``doc/floorplan.rst`` gives
+the sites). The static drop inside the block is then 1.19% on VDD and 1.32% on
+VSS at the workload's power of 86.8 mW at TT, against 3% in the specification.
+It adds to the drop in the chip's grid above the block, so the chip must keep
+its own share within what is left of its total budget. The 256 engines draw
+about 22.2 W at that rate (0.34 W of it leakage at TT). Every SRAM figure rests
+on the macro's one typical view and on 4 mW per macro at full activity, from
+its abstract model, so the power and the drop are estimates. The SRAMs account
+for 57.2 mW of the 86.8.
+
+Vt mix
+------
+
+The block uses RVT and LVT cells only. The counts and areas by class are in
+``doc/vt_mix.rst``, generated from the final netlist and layout.
+
+Known limits
+------------
+
+* DRC ran on sign-off's sampled windows of the layout, not on every window.
+* The SRAMs are the kit's abstracts, with no GDS of their own, so the GDS
+  holds references to them only.
+* The SRAM timing and power rest on a typical view alone.
+* The placed size is about 70,000 instances, corrected from the first estimate
+  of 50,000 after trial synthesis.
+* Weaknesses of the verification are listed in the README.

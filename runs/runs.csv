@@ -27,3 +27,4 @@ cts_sram_buffer,6d13156,1,clock tree,17.7,0.0,5.1,,,11904,73888,margins.rst
 route_sram_buffer,6d13156,1,detailed route,31.1,0.0,7.8,0,0,12053,75283,margins.rst
 eco_sram_buffer,6d13156,1,hold ECO,31.0,0.0,12.2,0,0,12153,76595,margins.rst
 signoff_sram_buffer,6d13156,1,sign-off,40.6,0.0,11.9,0,0,12023,76595,margins.rst
+release_clean,6d13156,1,sign-off,40.6,0.0,11.9,0,0,12023,76595,release_1_0.rst
