@@ -1,60 +1,10 @@
 # Worst setup paths at the slow corner or hold paths at the fast one, by unit, and the clock trees behind them
 
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-
-# One corner a session, with the routed database and its extracted wires
-set corner $::env(CORNER)
-set library_sets {slow LIBS_SS fast LIBS_FF}
-if {![dict exists $library_sets $corner]} {
-  error "CORNER must be slow or fast, not $corner"
-}
-foreach lib [concat $::env([dict get $library_sets $corner]) $::env(LIBS_MACRO)] {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-
-# The constraints ask for clock arrivals while they are read, so the wires
-# are read again once the loads are set, as sign-off does.
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] routed_session.tcl]
 puts "Margins at the $corner corner on [file tail $::env(CHECK_DB)], parasitics from $::env(SPEF)"
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-# Every net with a load must have its wires. Outputs that drive nothing,
-# such as unused SRAM data bits, have none in the file and are left out.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {[regexp -all {Found \d+} $annotation] != 2} {
-  error "cannot read the parasitic annotation report"
-}
-set bare {}
-foreach line [split $annotation "\n"] {
-  dict set bare [string map {\\ {}} [string trim $line]] 1
-}
-set unannotated 0
-foreach net [$block getNets] {
-  set pins [concat [$net getITerms] [$net getBTerms]]
-  if {[llength $pins] < 2 || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach pin $pins {
-    if {[dict exists $bare [string map {\\ {}} [$pin getName]]]} {
-      incr unannotated
-      break
-    }
-  }
-}
 if {$unannotated > 0} {
   fail "$unannotated nets with loads have no parasitics in $::env(SPEF)"
 }
