@@ -125,8 +125,16 @@ The SHA-256 of every view is in ``doc/release_1_0.rst``. ``make handoff`` in
 the working build, whose layout was built separately from the same flow,
 wrote a ``SHA256SUMS`` identical to the clean clone's, so every view rebuilds
 to the same bytes. ``make handoff-bad``
-was not run in the clean clone; on the views of the working build it failed
-each of its 14 broken views (``make handoff-bad``, 14 of 14).
+was not run in the clean clone. On the views of the working build it ended
+``handoff-bad: 14 of 14 broken views failed their check``, the broken netlist
+with ``equiv: netlist_function.v differs from the RTL``.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 61a2d34 (the release's RTL, bench and
+flow, with the mutant proofs and the random-start run added), with an empty
+HOME, ended ``ci: 3 passed, 0 failed`` in 875 s.
 
 Earlier whole run on this layout
 --------------------------------
