@@ -73,10 +73,14 @@ on the frozen outline (die area at most 56,024 um2) passed at 56,023 um2.
    * - latency and throughput
      - 16,489 cycles in every run, one block per 4,096 cycles
 
-The record check compares with ``runs/signoff.csv``, which holds the figures
-of the run of ``reset_retiming.rst``. Every figure lies within its 2% (setup
-slack moved by 10.5 ps, against 23.5 ps allowed), so the record was not
-written again.
+The record check compared with ``runs/signoff.csv`` as it stood at the
+release, with the figures of the run of ``reset_retiming.rst``. Every figure
+lay within its 2% (setup slack moved by 10.5 ps, against 23.5 ps allowed).
+After the release, ``signoff run signoff/cde_engine.toml --only
+placement,routing,slack,power --record`` on the same layout wrote the eight
+figures of those checks into ``runs/signoff.csv`` (setup 0.040628 ns, hold
+0.011945 ns, 86.7787 mW, cell area 12,023.4 um2, wire length 355,022 um), so
+the record now holds the release's figures.
 
 Own checks
 ----------
