@@ -8,6 +8,9 @@ SIM_TOOL := poppy
 # Synthesis: tools/synth.tcl with OUT_DIR and ROTATORS as words
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
+# One module alone with the same settings: tools/synth_alone.tcl with OUT_DIR and TOP as words
+SYNTH_ALONE_RUN = $(SYNTH_TOOL) tools/synth_alone.tcl
+
 
 # The layout flow runs the stock scripts on the layout tool
 LAYOUT_EXE := $(shell command -v $(LAYOUT_TOOL))
