@@ -207,3 +207,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv
 include checks.mk
 include handoff.mk
+include eco.mk

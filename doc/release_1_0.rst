@@ -83,6 +83,8 @@ checkout of the release commit gives the same bytes (``runs/release_1_0.rst``).
      - ``cc11ddbf75be3210a570ef25f8b89131ced50973809745a3598bb3b97306a609``
    * - ``pin_order.rst``
      - ``3d654ac9a3f8093d18772638967ce2fdf60b24bc436d37be49375aadaa415ec4``
+   * - ``6_final.def`` (the final database as DEF, not a view)
+     - ``b514c2a1e1dd9dd180e12f72a2abb4c627657c95d9c56ae39fe47dd1ff25494f``
 
 How each view is checked is in ``doc/integration.rst``.
 
