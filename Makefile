@@ -118,9 +118,11 @@ picture-route: $(RESULTS)/6_final.gds
 	  LIBS_TECH_LEF=$(LIBS_TECH_LEF) LIBS_CELL_LEF=$(LIBS_CELL_LEF) LIBS_EXTRA_LEF=$(LIBS_EXTRA_LEF) \
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
-# Every stage from a clean build to GDS, the whole sign-off and our own checks.
-# The checks run even when sign-off fails, and either failing fails the target.
+# Every stage from a clean build to GDS, release 1.0 and the release 1.1 ECO
+# on it, both whole sign-offs and our own checks. The checks run even when a
+# sign-off fails, and any failure fails the target.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
+SIGNOFF_SAT_OUT ?= $(BUILD)/signoff_sat
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
@@ -129,6 +131,10 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
 	$(MAKE) check checks || status=1; \
+	$(MAKE) eco-final eco-synth eco-patch-size || status=1; \
+	signoff run signoff/cde_engine_sat.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_SAT_OUT) > $(BUILD)/signoff_sat.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_sat.log; \
+	$(MAKE) eco-checks eco-bench || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -204,7 +210,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv $(BUILD)/eco
 include checks.mk
 include handoff.mk
 include eco.mk

@@ -39,7 +39,8 @@ ECO_CHECK_DIR := $(BUILD)/check/$(ECO_VARIANT)
 ECO_START := $(RESULTS)/6_final.odb
 FILL_CELLS := $(foreach vt,R L,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 ECO_ENV = $(REPORT) START_DB=$(ECO_START) RESULTS=$(ECO_RESULTS) REPORTS=$(abspath $(ECO_CHECK_DIR)) \
-  DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CLOCK_PAIR_SKEW=$(CLOCK_PAIR_SKEW) FILL_CELLS="$(FILL_CELLS)"
+  DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) CLOCK_PAIR_SKEW=$(CLOCK_PAIR_SKEW) FILL_CELLS="$(FILL_CELLS)" \
+  STITCH_LOG=$(STITCH_LOG)
 
 .PHONY: eco-start-check eco-layout eco-final
 
@@ -52,7 +53,7 @@ $(ECO_RESULTS)/5_eco.odb: $(RESULTS)/6_final.gds flow/eco_sat_units.tcl flow/scr
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_CHECK_DIR)
 	$(ECO_ENV) $(LAYOUT_BATCH) flow/eco_sat_units.tcl > $(ECO_LOGS)/5_4_eco.log 2>&1 \
 	  || (grep -E "^ECO STOP" $(ECO_LOGS)/5_4_eco.log || tail -30 $(ECO_LOGS)/5_4_eco.log; exit 1)
-	grep -E "^(Found|Clock of|STATUS clear|Scan:|Address decode|Added|Placed|Repair added|Rerouting|ECO:|After the ECO)" $(ECO_LOGS)/5_4_eco.log
+	grep -E "^(Found|Clock of|STATUS clear|Scan|Address decode|Added|Placed|Before repair|Repair added|Rerouting|ECO:|After the ECO)" $(ECO_LOGS)/5_4_eco.log
 
 # Final database, DEF, netlist, parasitics and GDS of the ECO variant
 eco-final: $(ECO_RESULTS)/6_final.gds
@@ -104,3 +105,31 @@ eco-patch-size: $(ECO_SRC)/design.json $(LIBS_MK)
 	test -n "$$cells" || { echo "eco-patch-size: no cell count"; exit 1; }; \
 	echo "eco-patch-size: the patch alone is $$cells cells, the goal on cells_added is $$goal"; \
 	test "$$goal" -eq $$((2 * cells)) || { echo "eco-patch-size: the goal must be $$((2 * cells))"; exit 1; }
+
+# Our own checks on the ECO's layout: scan shift through every chain of its
+# netlist (chain lengths from the ECO's record), the four-state reset
+# simulation, reset paths, Vt mix, the clock pair window and the placed size
+ECO_CHECKS := $(BUILD)/checks_sat
+ECO_SUB = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) CHECK_DIR=$(ECO_CHECK_DIR) \
+  SIGNOFF_OUT=$(BUILD)/signoff_sat
+.PHONY: eco-checks
+eco-checks: $(ECO_RESULTS)/6_final.gds $(CELL_MODELS)
+	$(ECO_SUB) scan-sim SCAN_NETLISTS=$(ECO_RESULTS)/6_final.v STITCH_LOG=$(ECO_LOGS)/5_4_eco.log
+	$(call xcheck_run,eco_rtl,tests/xcheck/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(ECO_RTL))
+	$(call xcheck_run,eco_final,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(ECO_RESULTS)/6_final.v)
+	mkdir -p $(ECO_CHECK_DIR)
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/check_reset_paths.tcl > $(ECO_CHECK_DIR)/reset_paths.log 2>&1 \
+	  || (grep -E "^(FAIL|reset_paths)" $(ECO_CHECK_DIR)/reset_paths.log; exit 1)
+	grep -E "^reset_paths" $(ECO_CHECK_DIR)/reset_paths.log
+	$(ECO_SUB) clock-pair
+	$(REPORT) RESULTS=$(ECO_RESULTS) STAGE=6_final $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(ECO_CHECK_DIR)/report_place.log 2>&1 \
+	  || (tail -30 $(ECO_CHECK_DIR)/report_place.log; exit 1)
+	cp $(CHECK_DIR)/check_floorplan.log $(ECO_CHECK_DIR)/check_floorplan.log
+	$(ECO_SUB) place-summary
+	mkdir -p $(ECO_CHECKS)/vt
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb MASTERS_OUT=$(ECO_CHECKS)/vt/6_final.txt $(LAYOUT_BATCH) signoff/scripts/cell_masters.tcl \
+	  > $(ECO_CHECKS)/vt/6_final.log 2>&1 || { tail -5 $(ECO_CHECKS)/vt/6_final.log; exit 1; }
+	python3 signoff/scripts/vt_mix.py synthesis=$(ECO_SYNTH)/cde_engine.v 6_final=$(ECO_CHECKS)/vt/6_final.txt \
+	  --lef $(CELL_LEFS) --macro fakeram7_2048x39 --output $(ECO_CHECKS)/vt_mix.rst
+include eco/bench.mk

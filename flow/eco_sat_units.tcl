@@ -163,8 +163,13 @@ proc new_net {name} {
   return $net
 }
 
+# Cells of logic take their output net's name with _gate, because a cell and
+# a net of one name break netlist readers. Flops keep synthesis's names.
 proc add_cell {name master pins} {
   global db block new_cells
+  if {![string match {*$*} $name]} {
+    regsub {(\[\d+\])?$} $name {_gate\1} name
+  }
   set library_cell [$db findMaster $master]
   if {$library_cell eq "NULL"} {
     stop "no cell $master"
@@ -388,6 +393,77 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set successor_inst [$successor getInst]
 move_pin $successor_inst SI $previous
 puts "Scan: units_clear and sat_units\[0\] to \[7\] between [$last_sticky getName] and [$successor_inst getName]"
+
+# Chain lengths: the 1.0 stitch record, with the chain that now holds the
+# new flops traced from them to its scan output, through buffers, inverters
+# and the lockup latch. Every chain must stay within 10% of the others.
+proc chain_successor {net} {
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set front [lassign $front net]
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+        return [list port $chain]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[is_buffer $inst] || [is_inverter $inst] || ([regexp {^DLL} [master_name $inst]] && $pin eq "D")} {
+        lappend front [inst_output $inst]
+      }
+    }
+  }
+  return {}
+}
+
+set added_flops 9
+set steps 0
+set net $chain_net
+while {1} {
+  set next [chain_successor $net]
+  if {$next eq {}} {
+    stop "the chain after [$last_sticky getName] ends nowhere"
+  }
+  lassign $next kind item
+  if {$kind eq "port"} {
+    set extended $item
+    break
+  }
+  set net [pin_net $item QN]
+  if {[incr steps] > 100000} {
+    stop "the chain after [$last_sticky getName] does not end"
+  }
+}
+set lengths [dict create]
+set stitch [open $::env(STITCH_LOG)]
+while {[gets $stitch line] >= 0} {
+  if {[regexp {^Scan chain (\d+): (\d+) flops} $line -> chain length]} {
+    dict set lengths $chain $length
+  }
+}
+close $stitch
+if {![dict exists $lengths $extended]} {
+  stop "no length of chain $extended in $::env(STITCH_LOG)"
+}
+dict incr lengths $extended $added_flops
+set total 0
+foreach chain [lsort -integer [dict keys $lengths]] {
+  puts "Scan chain $chain: [dict get $lengths $chain] flops"
+  incr total [dict get $lengths $chain]
+}
+puts "Scan chains: $total flops, the ECO's $added_flops in chain $extended"
+set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+if {$longest > 1.1 * $shortest} {
+  stop "chain lengths from $shortest to $longest flops differ by more than 10%"
+}
 
 # Decode of 0x0020 from the address register
 set address_n {}
