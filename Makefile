@@ -193,20 +193,24 @@ picture: $(RESULTS)/3_place.odb
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
 # Everything that CI runs: sign-off's source checks, the unit benches, the
-# broken RTL copies, the mutant proofs and the random-start run beside the
-# layout through placement, its own checks, the reset path check, the
-# equivalence check and sign-off's early checks
+# broken RTL copies, the mutant proofs, the random-start run and the release
+# 1.1 patches with their sign-off source checks, beside the layout through
+# placement, its own checks, the reset path check, the equivalence check and
+# sign-off's early checks
 ci:
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
+	{ $(MAKE) eco-src && signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3; } \
+	  > $(BUILD)/signoff_sat_ci.log 2>&1 & eco_checks=$$!; \
 	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \
 	wait $$unit_tests; unit=$$?; \
-	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log; \
-	failed=$$(( (function != 0) + (unit != 0) + (layout != 0) )); \
-	echo "ci: $$(( 3 - failed )) passed, $$failed failed"; \
+	wait $$eco_checks; eco=$$?; \
+	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log $(BUILD)/signoff_sat_ci.log; \
+	failed=$$(( (function != 0) + (unit != 0) + (eco != 0) + (layout != 0) )); \
+	echo "ci: $$(( 4 - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:

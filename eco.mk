@@ -53,7 +53,7 @@ $(ECO_RESULTS)/5_eco.odb: $(RESULTS)/6_final.gds flow/eco_sat_units.tcl flow/scr
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_CHECK_DIR)
 	$(ECO_ENV) $(LAYOUT_BATCH) flow/eco_sat_units.tcl > $(ECO_LOGS)/5_4_eco.log 2>&1 \
 	  || (grep -E "^ECO STOP" $(ECO_LOGS)/5_4_eco.log || tail -30 $(ECO_LOGS)/5_4_eco.log; exit 1)
-	grep -E "^(Found|Clock of|STATUS clear|Scan|Address decode|Added|Placed|Before repair|Repair added|Rerouting|ECO:|After the ECO)" $(ECO_LOGS)/5_4_eco.log
+	grep -E "^(Found|Clock of|STATUS clear|Flag buffers|Scan|Address decode|Added|Placed|Before repair|Repair added|Rerouting|ECO:|After the ECO)" $(ECO_LOGS)/5_4_eco.log
 
 # Final database, DEF, netlist, parasitics and GDS of the ECO variant
 eco-final: $(ECO_RESULTS)/6_final.gds
@@ -108,28 +108,76 @@ eco-patch-size: $(ECO_SRC)/design.json $(LIBS_MK)
 
 # Our own checks on the ECO's layout: scan shift through every chain of its
 # netlist (chain lengths from the ECO's record), the four-state reset
-# simulation, reset paths, Vt mix, the clock pair window and the placed size
+# simulation, reset paths, the clock pair window, the placed size and the Vt
+# mix. They call the checks' scripts on the ECO's files directly, because the
+# 1.0 targets would rebuild the 1.0 stages first.
 ECO_CHECKS := $(BUILD)/checks_sat
-ECO_SUB = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) CHECK_DIR=$(ECO_CHECK_DIR) \
-  SIGNOFF_OUT=$(BUILD)/signoff_sat
 .PHONY: eco-checks
 eco-checks: $(ECO_RESULTS)/6_final.gds $(CELL_MODELS)
-	$(ECO_SUB) scan-sim SCAN_NETLISTS=$(ECO_RESULTS)/6_final.v STITCH_LOG=$(ECO_LOGS)/5_4_eco.log
-	$(call xcheck_run,eco_rtl,tests/xcheck/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(ECO_RTL))
-	$(call xcheck_run,eco_final,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(ECO_RESULTS)/6_final.v)
+	mkdir -p $(ECO_CHECKS)/scan
+	status=0; \
+	python3 signoff/scripts/scan_chains.py $(ECO_RESULTS)/6_final.v --stitch-log $(ECO_LOGS)/5_4_eco.log \
+	  --table $(ECO_CHECKS)/scan/6_final.hex > $(ECO_CHECKS)/scan/6_final_trace.log 2>&1 || status=1; \
+	cat $(ECO_CHECKS)/scan/6_final_trace.log; \
+	$(call SIM_NETLIST_RUN,tb_scan_shift) $(CELL_MODELS) $(SRAM_MODEL) $(ECO_RESULTS)/6_final.v tests/scan/tb_scan_shift.sv \
+	  +chains=$(ECO_CHECKS)/scan/6_final.hex > $(ECO_CHECKS)/scan/6_final_sim.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|scan shift)" $(ECO_CHECKS)/scan/6_final_sim.log; \
+	grep -q "^PASS scan shift" $(ECO_CHECKS)/scan/6_final_sim.log || status=1; \
+	exit $$status
+	$(call xcheck_run,eco_rtl,tests/xcheck/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(ECO_RTL) +sat_units)
+	$(call xcheck_run,eco_final,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(ECO_RESULTS)/6_final.v +sat_units)
 	mkdir -p $(ECO_CHECK_DIR)
 	CHECK_DB=$(ECO_RESULTS)/6_final.odb SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
 	  $(LAYOUT_BATCH) flow/scripts/check_reset_paths.tcl > $(ECO_CHECK_DIR)/reset_paths.log 2>&1 \
 	  || (grep -E "^(FAIL|reset_paths)" $(ECO_CHECK_DIR)/reset_paths.log; exit 1)
 	grep -E "^reset_paths" $(ECO_CHECK_DIR)/reset_paths.log
-	$(ECO_SUB) clock-pair
+	rm -rf $(ECO_CHECKS)/clock_pair && mkdir -p $(ECO_CHECKS)/clock_pair
+	for corner in slow:SS fast:FF; do \
+	  name=$${corner%:*}; spef=$(BUILD)/signoff_sat/parasitics/$${corner#*:}.spef; \
+	  [ $$spef -nt $(ECO_RESULTS)/6_final.def ] || spef=$(ECO_RESULTS)/6_final.spef; \
+	  CORNER=$$name CHECK_DB=$(ECO_RESULTS)/6_final.odb SPEF=$$spef SDC=sdc/cde_engine_func.sdc \
+	    OUT=$(abspath $(ECO_CHECKS)/clock_pair) MIN_SKEW=$(CLOCK_PAIR_MIN) \
+	    LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	    $(LAYOUT_BATCH) flow/scripts/clock_pair_skew.tcl > $(ECO_CHECKS)/clock_pair/$$name.log 2>&1 \
+	    || { grep -E "^(Clock pair|FAIL|clock_pair_skew)" $(ECO_CHECKS)/clock_pair/$$name.log; exit 1; }; \
+	done
+	grep -h -E "^(Clock pair|clock_pair_skew)" $(ECO_CHECKS)/clock_pair/slow.log $(ECO_CHECKS)/clock_pair/fast.log
 	$(REPORT) RESULTS=$(ECO_RESULTS) STAGE=6_final $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(ECO_CHECK_DIR)/report_place.log 2>&1 \
 	  || (tail -30 $(ECO_CHECK_DIR)/report_place.log; exit 1)
-	cp $(CHECK_DIR)/check_floorplan.log $(ECO_CHECK_DIR)/check_floorplan.log
-	$(ECO_SUB) place-summary
+	python3 signoff/scripts/place_summary.py --report $(ECO_CHECK_DIR)/report_place.log \
+	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(ECO_CHECKS)/place_summary.txt
 	mkdir -p $(ECO_CHECKS)/vt
 	CHECK_DB=$(ECO_RESULTS)/6_final.odb MASTERS_OUT=$(ECO_CHECKS)/vt/6_final.txt $(LAYOUT_BATCH) signoff/scripts/cell_masters.tcl \
 	  > $(ECO_CHECKS)/vt/6_final.log 2>&1 || { tail -5 $(ECO_CHECKS)/vt/6_final.log; exit 1; }
 	python3 signoff/scripts/vt_mix.py synthesis=$(ECO_SYNTH)/cde_engine.v 6_final=$(ECO_CHECKS)/vt/6_final.txt \
 	  --lef $(CELL_LEFS) --macro fakeram7_2048x39 --output $(ECO_CHECKS)/vt_mix.rst
+
+# Hand-off views of the ECO, written and checked by the 1.0 scripts. The pin
+# table must still equal doc/pin_order.rst, and the Vt table is the ECO's own.
+ECO_HANDOFF = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) HANDOFF=$(BUILD)/handoff_sat \
+  HANDOFF_BAD=$(BUILD)/handoff_sat_bad RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH) FLOW_VARIANT=$(ECO_VARIANT) \
+  VT_DOC=doc/vt_mix_sat.rst HANDOFF_RUN="the release 1.1 ECO layout that make eco-final builds"
+.PHONY: eco-handoff eco-handoff-tables eco-handoff-bad
+eco-handoff: $(ECO_SYNTH)/cde_engine.v
+	$(ECO_HANDOFF) handoff
+eco-handoff-tables:
+	$(ECO_HANDOFF) handoff-tables
+eco-handoff-bad:
+	$(ECO_HANDOFF) handoff-bad
+
+# Slack at the registers that the ECO changed, before (1.0) and after, at SS
+# for setup and FF for hold, on each layout's own extracted wires
+.PHONY: eco-paths
+eco-paths: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_CHECKS)/paths
+	for layout in 1.0:$(RESULTS) 1.1:$(ECO_RESULTS); do \
+	  release=$${layout%%:*}; results=$${layout#*:}; \
+	  for corner in slow fast; do \
+	    CORNER=$$corner CHECK_DB=$$results/6_final.odb SPEF=$$results/6_final.spef SDC=sdc/cde_engine_func.sdc \
+	      LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	      $(LAYOUT_BATCH) flow/scripts/eco_paths.tcl > $(ECO_CHECKS)/paths/$${release}_$$corner.log 2>&1 \
+	      || { grep -E "^(FAIL|Error)" $(ECO_CHECKS)/paths/$${release}_$$corner.log; exit 1; }; \
+	    echo "Release $$release:"; sed -n '/^ECO paths/,/^eco_paths/p' $(ECO_CHECKS)/paths/$${release}_$$corner.log; \
+	  done; \
+	done
 include eco/bench.mk

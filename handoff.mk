@@ -17,6 +17,7 @@ LEF_LIMITS = --frozen-core $(FROZEN_CORE) --margin 1.08 --strap-layer M9 --strap
 SRAM_COUNT := 10
 
 HANDOFF_RUN = the final layout that make final builds
+VT_DOC ?= doc/vt_mix.rst
 VT_TABLE = --lef $(CELL_LEFS) --macro fakeram7_2048x39 --split-physical
 
 .PHONY: handoff handoff-views handoff-check handoff-tables handoff-bad
@@ -82,9 +83,9 @@ handoff-check:
 	python3 signoff/scripts/pin_table.py $(HANDOFF_DEF) --run "$(HANDOFF_RUN)" --output $(HANDOFF_LOGS)/pin_order.rst \
 	  --against doc/pin_order.rst > $(HANDOFF_LOGS)/pin_table.log 2>&1 || failed="$$failed pins"; \
 	cat $(HANDOFF_LOGS)/pin_table.log; \
-	echo "== Vt mix of the final netlist and layout, and doc/vt_mix.rst against it"; \
+	echo "== Vt mix of the final netlist and layout, and $(VT_DOC) against it"; \
 	python3 signoff/scripts/vt_mix.py "final netlist=$(HANDOFF)/cde_engine.v" "final layout=$(HANDOFF_MASTERS)" \
-	  $(VT_TABLE) --output $(HANDOFF_LOGS)/vt_mix.rst --against doc/vt_mix.rst \
+	  $(VT_TABLE) --output $(HANDOFF_LOGS)/vt_mix.rst --against $(VT_DOC) \
 	  > $(HANDOFF_LOGS)/vt_mix.log 2>&1 || failed="$$failed vt-mix"; \
 	cat $(HANDOFF_LOGS)/vt_mix.log; \
 	PORT_SIDE=flat NETLIST=$(HANDOFF)/cde_engine.v SPEF=$(HANDOFF)/cde_engine.spef PORT_TABLE=$(HANDOFF_LOGS)/ports_flat.txt \
@@ -138,7 +139,7 @@ handoff-check:
 handoff-tables:
 	test -s $(HANDOFF)/pin_order.rst -a -s $(HANDOFF)/vt_mix.rst
 	cp $(HANDOFF)/pin_order.rst doc/pin_order.rst
-	cp $(HANDOFF)/vt_mix.rst doc/vt_mix.rst
+	cp $(HANDOFF)/vt_mix.rst $(VT_DOC)
 
 # Every check above must fail on a broken view, made from the views of the
 # last make handoff. A broken view that its check passes, or a check that
@@ -191,7 +192,7 @@ handoff-bad:
 	  tclsh signoff/scripts/check_sdc.tcl func $(HANDOFF_LOGS)/slacks_func_project.txt $(HANDOFF_BAD)/slacks_$$1.txt; \
 	}; \
 	expect_fail sdc_case check_sdc sdc_case; \
-	python3 tests/cases/handoff_bad/make_bad.py vt_table doc/vt_mix.rst $(HANDOFF_BAD)/vt_table.rst || exit 1; \
+	python3 tests/cases/handoff_bad/make_bad.py vt_table $(VT_DOC) $(HANDOFF_BAD)/vt_table.rst || exit 1; \
 	expect_fail vt_table python3 signoff/scripts/vt_mix.py "final netlist=$(HANDOFF)/cde_engine.v" \
 	  "final layout=$(HANDOFF_MASTERS)" $(VT_TABLE) --output $(HANDOFF_BAD)/vt_mix.rst --against $(HANDOFF_BAD)/vt_table.rst; \
 	python3 tests/cases/handoff_bad/make_bad.py netlist_slvt $(HANDOFF)/cde_engine.v $(HANDOFF_BAD)/netlist_slvt.v || exit 1; \

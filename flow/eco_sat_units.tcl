@@ -193,9 +193,9 @@ set core_in_reset [output_net u_core_reset.aligned\[1\]]
 set cfg_in_reset [output_net u_cfg_reset.aligned\[1\]]
 
 # The deepest net of a cfg register's buffer tree on its way to core logic,
-# in the polarity asked for (true or inverted), so that a new load keeps the
-# hold delay of the 1.0 crossing
-proc core_tap {name polarity} {
+# in the polarity asked for (true or inverted) and at most max_depth cells
+# from the register, so that a new load keeps the delay of a 1.0 crossing
+proc core_tap {name polarity {max_depth 1000}} {
   set wanted [expr {$polarity eq "inverted"}]
   set front [list [list [output_net $name] 1 0 {}]]
   set best "NULL"
@@ -214,7 +214,7 @@ proc core_tap {name polarity} {
       } elseif {[string match u_core_regs.* [$inst getName]]} {
         foreach step $path {
           lassign $step step_net step_inverted step_depth
-          if {$step_inverted == $wanted && $step_depth > $best_depth} {
+          if {$step_inverted == $wanted && $step_depth > $best_depth && $step_depth <= $max_depth} {
             set best $step_net
             set best_depth $step_depth
           }
@@ -314,30 +314,77 @@ puts "STATUS clear enable: [$clear_enable getName]"
 set bin3 [core_tap u_regs.request_bin\[3\] true]
 set units_clear_n [new_net u_core_regs.eco_units_clear_n]
 add_cell u_core_regs.eco_units_clear_n NAND2x1_ASAP7_75t_R [list A $clear_enable B $bin3 Y $units_clear_n]
-set status_clear [new_net u_core_regs.eco_status_clear]
-add_cell u_core_regs.eco_status_clear AND2x2_ASAP7_75t_R [list A $clear_enable B $units_clear_n Y $status_clear]
 set units_clear_next [new_net u_core_regs.eco_units_clear_next]
 add_cell u_core_regs.eco_units_clear_next NOR2x1_ASAP7_75t_R [list A $units_clear_n B $core_in_reset Y $units_clear_next]
-set moved_clears 0
+
+# A SAT_UNITS write must not clear the sticky bits. Each sticky bit's clear
+# gate takes the clear enable and one data bit; the bin bit is put on the
+# data side, because the enable's path from request_toggle is the tightest
+# crossing into the core. It is taken as many cells from its register as the
+# data bit is from its own (one at least, where it turns true), so that the
+# new path has the 1.0 path's delay, neither shorter for hold nor longer for
+# setup.
+proc buffer_depth {net} {
+  set depth 0
+  while {1} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      stop "[$net getName] has no driver"
+    }
+    set inst [$source getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $depth
+    }
+    if {![is_buffer $inst] && ![is_inverter $inst]} {
+      stop "[$net getName] is not a buffered copy of a register"
+    }
+    set net [pin_net $inst A]
+    incr depth
+  }
+}
+
+set sticky_clears 0
 foreach iterm [$clear_enable getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || $inst in $new_cells} {
+  set gate [$iterm getInst]
+  if {[$iterm isOutputSignal] || $gate in $new_cells} {
     continue
   }
-  set output [inst_output $inst]
-  if {$output ne "NULL" && [dict exists $sticky_cone [$output getName]]} {
-    move_pin $inst [[$iterm getMTerm] getName] $status_clear
-    incr moved_clears
+  set output [inst_output $gate]
+  if {$output eq "NULL" || ![dict exists $sticky_cone [$output getName]]} {
+    continue
   }
+  set data_pin ""
+  foreach other [$gate getITerms] {
+    if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL"} {
+      lappend data_pin $other
+    }
+  }
+  if {[llength $data_pin] != 1} {
+    stop "the sticky clear gate [$gate getName] has [llength $data_pin] inputs beside the clear enable"
+  }
+  set data [$data_pin getNet]
+  set source [driver $data]
+  if {$source eq "NULL" || ![is_inverter [$source getInst]]} {
+    stop "the data input of [$gate getName] does not come from an inverter"
+  }
+  set data_n [pin_net [$source getInst] A]
+  set data_depth [buffer_depth $data_n]
+  incr sticky_clears
+  set status_data [new_net u_core_regs.eco_status_data\[$sticky_clears\]]
+  add_cell u_core_regs.eco_status_data\[$sticky_clears\] NOR2x1_ASAP7_75t_R \
+    [list A $data_n B [core_tap u_regs.request_bin\[3\] true [expr {max($data_depth, 1)}]] Y $status_data]
+  move_pin $gate [[$data_pin getMTerm] getName] $status_data
 }
-if {$moved_clears != 3} {
-  stop "the STATUS clear enable reaches $moved_clears sticky clear gates, not 3"
+if {$sticky_clears != 3} {
+  stop "the STATUS clear enable reaches $sticky_clears sticky clear gates, not 3"
 }
+puts "STATUS clear: the bin bit gates the data of $sticky_clears sticky clear gates"
 
 # The flags: set by the unit's flag, cleared by a SAT_UNITS write of 1 in the
 # cycle after the request executes, with the mask from access_wdata, and an
 # event wins over a clear in the same cycle
 set se_net [pin_net [lindex $sticky 2] SE]
+set flag_taps {}
 set units_clear_state_n [new_net u_core_regs.units_clear_n]
 add_cell u_core_regs.units_clear\$_SDFF_PP0_ SDFHx1_ASAP7_75t_R \
   [list CLK $clock_net D $units_clear_next SE $se_net QN $units_clear_state_n]
@@ -345,9 +392,28 @@ set flag_outputs {}
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend flag_outputs [new_net u_core_regs.sat_units_n\[$bit\]]
 }
+# A unit far from the core registers gets a buffer beside its flag, so that
+# the long new wire hangs on a new net and the 1.0 net only gains a short load
+set micron [$block getDbUnitsPerMicron]
+lassign [[lindex $sticky 2] getLocation] registers_x registers_y
+set flag_buffers {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set flag [lindex $flags $bit]
+  set unit_n [pin_net $flag QN]
+  lassign [$flag getLocation] x y
+  set distance [expr {(abs($x - $registers_x) + abs($y - $registers_y)) / double($micron)}]
+  if {$distance > 60} {
+    set far_n [new_net u_core_regs.eco_unit_sat_n\[$bit\]]
+    dict set flag_buffers [add_cell u_core_regs.eco_unit_sat_n\[$bit\] BUFx4_ASAP7_75t_R [list A $unit_n Y $far_n]] $flag
+    set unit_n $far_n
+  }
+  lappend flag_taps $unit_n
+}
+puts "Flag buffers: [dict size $flag_buffers] units lie more than 60 um from the core registers"
+
 for {set bit 0} {$bit < 8} {incr bit} {
   set state_n [lindex $flag_outputs $bit]
-  set unit_n [pin_net [lindex $flags $bit] QN]
+  set unit_n [lindex $flag_taps $bit]
   set data_n [output_net u_core_regs.access_wdata\[$bit\]]
   set clear [new_net u_core_regs.eco_units_clear\[$bit\]]
   add_cell u_core_regs.eco_units_clear\[$bit\] NOR2x1_ASAP7_75t_R [list A $units_clear_state_n B $data_n Y $clear]
@@ -656,10 +722,15 @@ proc connected_centre {inst} {
   return [list [expr {$xs / $count}] [expr {$ys / $count}]]
 }
 
-# fixed cells first, then the new ones, three passes over the new ones
+# fixed cells first, then the new ones, three passes over the new ones; a
+# flag's buffer stays beside its flag
 for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $new_cells {
-    set centre [connected_centre $inst]
+    if {[dict exists $flag_buffers $inst]} {
+      set centre [[dict get $flag_buffers $inst] getLocation]
+    } else {
+      set centre [connected_centre $inst]
+    }
     if {$centre ne {}} {
       $inst setLocation {*}$centre
       $inst setPlacementStatus PLACED

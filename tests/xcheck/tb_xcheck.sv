@@ -128,7 +128,8 @@ module tb_xcheck;
     logic [31:0] value;
   } register_t;
 
-  register_t registers[8];
+  register_t registers[9];
+  int register_count;
   logic [31:0] scale_default;
   logic [31:0] shift_default;
 
@@ -161,7 +162,8 @@ module tb_xcheck;
       $error("xcheck: missing plusargs");
       $finish;
     end
-    registers[0] = '{"ID", 16'h0000, 32'h0CDE_0100};
+    // +sat_units: the release 1.1 map, with SAT_UNITS and ID version 1.1
+    registers[0] = '{"ID", 16'h0000, $test$plusargs("sat_units") ? 32'h0CDE_0110 : 32'h0CDE_0100};
     registers[1] = '{"CTRL", 16'h0004, 32'h0};
     registers[2] = '{"STATUS", 16'h0008, 32'h1};
     registers[3] = '{"OVERLAP", 16'h000C, 32'd1024};
@@ -169,6 +171,8 @@ module tb_xcheck;
     registers[5] = '{"SHIFT", 16'h0014, shift_default};
     registers[6] = '{"ACCEPTED", 16'h0018, 32'h0};
     registers[7] = '{"REFUSED_COUNT", 16'h001C, 32'h0};
+    registers[8] = '{"SAT_UNITS", 16'h0020, 32'h0};
+    register_count = $test$plusargs("sat_units") ? 9 : 8;
 
     repeat (UNKNOWN_CYCLES) @(posedge cfg_clk);
     if (!$isunknown({in_accept, out_valid, out_start, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
@@ -193,7 +197,7 @@ module tb_xcheck;
     in_reset = 0;
     repeat (SETTLE_CYCLES) @(posedge cfg_clk);
 
-    foreach (registers[i]) begin
+    for (int i = 0; i < register_count; i++) begin
       logic [31:0] data;
       logic [1:0] response;
       axi_read(registers[i].address, data, response);
@@ -213,7 +217,7 @@ module tb_xcheck;
       $display("FAIL xcheck: %0d errors", errors);
       $error("xcheck failed");
     end else begin
-      $display("PASS xcheck: control outputs known from the third cfg_clk edge in reset on, 8 registers at their reset values");
+      $display("PASS xcheck: control outputs known from the third cfg_clk edge in reset on, %0d registers at their reset values", register_count);
     end
     $finish;
   end
