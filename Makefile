@@ -131,7 +131,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_full.log; \
 	$(MAKE) check checks || status=1; \
-	$(MAKE) eco-final eco-synth eco-patch-size || status=1; \
+	$(MAKE) eco-final eco-synth eco-cases eco-patch-size || status=1; \
 	signoff run signoff/cde_engine_sat.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_SAT_OUT) > $(BUILD)/signoff_sat.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_sat.log; \
 	$(MAKE) eco-checks eco-bench || status=1; \
@@ -202,7 +202,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
-	{ $(MAKE) eco-src && signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3; } \
+	{ $(MAKE) eco-src eco-cases && signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3; } \
 	  > $(BUILD)/signoff_sat_ci.log 2>&1 & eco_checks=$$!; \
 	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \

@@ -190,7 +190,8 @@ Registers
 ---------
 
 All registers are 32 bits wide on the AXI4-Lite slave. Bits not listed read as 0
-and are ignored on write.
+and are ignored on write. Release 1.1 adds SAT_UNITS and raises the version in
+ID. Everything else is the same in releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ and are ignored on write.
    * - 0x0000
      - ID
      - RO
-     - 0x0CDE0100
+     - 0x0CDE0100 (1.0), 0x0CDE0110 (1.1)
      - engine identifier and version
    * - 0x0004
      - CTRL
@@ -240,6 +241,12 @@ and are ignored on write.
      - RO
      - 0
      - blocks refused since the core reset, modulo 2^32
+   * - 0x0020
+     - SAT_UNITS (1.1 and later)
+     - RO, W1C
+     - 0
+     - [0] u_fft_col, [1] u_twiddle, [2] u_fft_row, [3] u_response,
+       [4] u_ifft_row, [5] u_twiddle_conj, [6] u_ifft_col, [7] u_output
    * - 0x4000 to 0x7FFC
      - RESPONSE
      - RW while idle
@@ -249,6 +256,19 @@ and are ignored on write.
 SAT, GAP and REFUSED are sticky. A write of 1 to a sticky bit clears it. An event
 in the same core cycle as the clear sets the bit again. The sticky bits and the
 counters are cleared by the core reset only.
+
+SAT_UNITS (release 1.1 and later) tells which unit clamped. Each bit is set by
+its unit's saturation flag, and the OR of the same eight flags sets STATUS.SAT,
+so a cycle that sets SAT sets at least one SAT_UNITS bit, and the other way
+round. Which clamp counts for which unit is given in the specification. The
+bits are sticky in the same way as SAT. A write of 1 to a bit in wdata[7:0]
+clears it if wstrb[0] is set, and a write with wstrb[0] clear changes nothing.
+An event in the core cycle in which the clear acts sets the bit again, and only
+the core reset clears the bits. SAT_UNITS and STATUS.SAT are cleared
+independently: a write to either register never clears the other one, whatever
+its other data bits hold. Firmware tells the releases apart by ID, so it need
+not probe 0x0020. Firmware written for release 1.0 sees only the new ID and
+OKAY instead of SLVERR at 0x0020.
 
 Access rules
 ~~~~~~~~~~~~
@@ -262,7 +282,12 @@ Every access gets OKAY except these, which get SLVERR and change nothing:
 * a write to OVERLAP with a value outside 256 to 2,048;
 * a read or write of RESPONSE while IDLE is 0 or while the core domain is in
   reset;
-* a write to STATUS while the core domain is in reset.
+* a write to STATUS, or from release 1.1 to SAT_UNITS, while the core domain
+  is in reset.
+
+A read of STATUS or SAT_UNITS while the core domain is in reset gets OKAY, and
+SAT_UNITS then reads 0. In release 1.0, 0x0020 is not in the table, so every
+access to it gets SLVERR.
 
 Writes to CTRL, OVERLAP, SCALE and SHIFT honour wstrb byte by byte.
 
@@ -283,7 +308,11 @@ idle period. Firmware clears ENABLE and waits for IDLE before it changes the
 configuration.
 
 An event that sets a sticky bit in the same core cycle as a write-1-to-clear of
-that bit leaves it set.
+that bit leaves it set. This holds for SAT_UNITS as well. A write to SAT_UNITS
+clears one core_clk cycle later than a write to STATUS that the slave takes at
+the same cfg_clk edge. The testbench needs this relation, because the cycle in
+which a clear acts can't be seen at the ports, while both registers are set in
+the same cycle.
 
 Resets
 ------
@@ -297,17 +326,17 @@ the pin falls, and runs again from the fifth rising edge after the pin rises
 the pin, as the Interfaces section says.
 
 A core reset alone drops every block in flight, holds in_accept, out_valid and
-out_start low, and clears the sticky bits, the counters and the data path's
-configuration copies. The engine is idle after it, so the copies load from the
-registers on the first edge after the reset ends, and the blocks after it run
-with the settings that the registers show. STATUS.CORE_RESET reads 1 and
-RESPONSE accesses and STATUS writes get SLVERR until it ends. An AXI access
-that is waiting for the core domain when the core domain takes the reset ends
-with SLVERR. One that the core domain acted on before ends with OKAY, or with
-SLVERR if the reset falls in the one cycle between a write's issue and the
-cfg_clk edge that sees its acknowledge (the write is then done). The response
-memory keeps its contents. The first block-start in the first cycle after the
-reset ends is accepted if ENABLE is set.
+out_start low, and clears the sticky bits, SAT_UNITS, the counters and the data
+path's configuration copies. The engine is idle after it, so the copies load
+from the registers on the first edge after the reset ends, and the blocks after
+it run with the settings that the registers show. STATUS.CORE_RESET reads 1 and
+RESPONSE accesses and writes to STATUS and SAT_UNITS get SLVERR until it ends.
+An AXI access that is waiting for the core domain when the core domain takes
+the reset ends with SLVERR. One that the core domain acted on before ends with
+OKAY, or with SLVERR if the reset falls in the one cycle between a write's
+issue and the cfg_clk edge that sees its acknowledge (the write is then done).
+The response memory keeps its contents. The first block-start in the first
+cycle after the reset ends is accepted if ENABLE is set.
 
 A cfg reset alone returns CTRL, OVERLAP, SCALE and SHIFT to their reset values,
 which clears ENABLE, so blocks in flight finish with the configuration they

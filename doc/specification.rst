@@ -128,7 +128,9 @@ Formats
 * An input component x (10 bits) enters as x * 2^7. A sample with in_valid low
   inside an accepted block enters as 0.
 * sat18(v) clamps v to [-2^17, 2^17 - 1]; sat10(v) clamps to [-512, 511]. Every
-  clamp that changes a live value sets the sticky saturation bit.
+  clamp that changes a live value sets the sticky saturation bit, and from
+  release 1.1 also the SAT_UNITS bit of the unit that clamped (see `Saturation
+  by unit`_).
 * half(v) = (v + 1) >> 1 and rnd(v, s) = (v + 2^(s-1)) >> s, where >> is an
   arithmetic shift, so both round half up.
 
@@ -244,6 +246,29 @@ Output
 
 Each output component is sat10(rnd(y, 7)) of the column IFFT's result y.
 
+Saturation by unit
+~~~~~~~~~~~~~~~~~~
+
+STATUS.SAT tells firmware that some clamp changed a live value, but not where,
+and a wrong SCALE field is hard to find by trial across 24 bits and 256
+engines. Release 1.1 therefore adds the register SAT_UNITS, with one bit for
+each of the eight units that can clamp, in stream order: u_fft_col, u_twiddle,
+u_fft_row, u_response, u_ifft_row, u_twiddle_conj, u_ifft_col and u_output.
+Each of these units registers a flag at its output that is high in a cycle in
+which it clamped a live value. In release 1.0 only the OR of the eight flags
+reaches STATUS.SAT. From release 1.1 each flag also sets its own SAT_UNITS bit,
+in the same core cycle. A clamp in a butterfly or in a factor of a 64-point FFT
+counts for that FFT, and the sat10 of the output rounding counts for u_output.
+The corner turns never clamp.
+
+For example, a DC block with I = 31 and Q = 0 at SCALE 0x00003F and SHIFT 20
+reaches only bin 0. The unscaled row FFT doubles it six times and clamps once,
+in its last stage, so SAT_UNITS reads 0x04 after the block. The model of
+release 1.1 (its patch in ``eco/``) gives the clamps of every block by unit in
+this bit order, and the vectors that it generates hold the expected bits of
+each block in ``units.hex``. The register's access rules and resets are in
+``doc/interface.rst``.
+
 SCALE register
 ~~~~~~~~~~~~~~
 
@@ -349,7 +374,10 @@ synchronized. A toggle handshake makes each request from the cfg_clk side act
 exactly once on the core_clk side. Status flags and counters fed by one-cycle
 core_clk events live on core_clk, because cfg_clk samples only every other core
 edge. The AXI side reads them over the timed path, and write-1-to-clear goes
-through the handshake.
+through the handshake. From release 1.1 the SAT_UNITS bits sit beside the
+sticky bits in u_core_regs, on the same ungated core_clk branch, because
+firmware clears them while the engine is idle and the data path clocks are
+stopped.
 
 Each domain has its own reset, core_rst_n and cfg_rst_n, which may assert at
 any time. The synchronizer cde_reset_sync clears its two capture flops from the
