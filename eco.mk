@@ -157,7 +157,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(CELL_MODELS)
 ECO_HANDOFF = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) HANDOFF=$(BUILD)/handoff_sat \
   HANDOFF_BAD=$(BUILD)/handoff_sat_bad RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH) FLOW_VARIANT=$(ECO_VARIANT) \
   VT_DOC=doc/vt_mix_sat.rst HANDOFF_RUN="the release 1.1 ECO layout that make eco-final builds"
-.PHONY: eco-handoff eco-handoff-tables eco-handoff-bad
+.PHONY: eco-handoff eco-handoff-tables eco-handoff-bad eco-handoff-check
 eco-handoff: $(ECO_SYNTH)/cde_engine.v
 	$(ECO_HANDOFF) handoff
 eco-handoff-tables:
@@ -181,3 +181,5 @@ eco-paths: $(ECO_RESULTS)/6_final.gds
 	  done; \
 	done
 include eco/bench.mk
+eco-handoff-check:
+	$(ECO_HANDOFF) handoff-check

@@ -202,3 +202,70 @@ show that the test sees the case.
        toggles at 1, while a block that saturates once has set SAT, the pin
        falling before each kind of core_clk edge). A copy of the RTL without
        the mask loses SAT and fails it.
+
+Release 1.1 ECO
+---------------
+
+The plan for SAT_UNITS as an ECO on the 1.0 layout was read the same way,
+with the requirements alone, and gave five cases. The bench runs below are
+those of the patched design description (``make eco-bench``, and sign-off's
+bench on ``signoff/cde_engine_sat.toml``); ``make eco-bench-bad`` shows the
+new run failing on broken copies of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Flags clocked from a data-path leaf stop while the engine is idle, so
+       a write of 1 after IDLE gets OKAY and leaves the bit set.
+     - high
+     - The flags sit in u_core_regs on the sticky bits' own leaf, and the ECO
+       script stops if a clock gate lies between that leaf and core_clk.
+     - Bench run ``test=sat_units`` (a block that saturates in one unit,
+       ENABLE cleared, IDLE awaited, a write of 1 to that bit, read back 0,
+       and the same for STATUS.SAT, for each unit). ``make eco-bad`` moves a
+       sticky flop to the gated leaf of u_fft_col and the script stops at
+       u_gate_fft_col.
+   * - E-2
+     - Repair and legalization on the changed paths resize, move or remove
+       1.0 cells, and filler fills every free site, so the goals of no cell
+       moved or removed fail.
+     - medium
+     - Every 1.0 cell is locked and don't-touch before placement and repair,
+       and filler is taken only under new cells and filled again after
+       routing.
+     - Sign-off's frozen check on the ECO: cells_moved 0, cells_removed 0,
+       cells_resized 0, cells_added 77 (goal at most 106). It counts no
+       filler (``runs/eco_sat_units.rst``).
+   * - E-3
+     - The per-unit clamp nets need not survive flat synthesis, so the ECO
+       could not tap one net per unit.
+     - medium
+     - Each unit's registered ``sat`` flag is the source, found by name, and
+       the script stops if one is missing.
+     - ``make eco-bad`` renames u_ifft_row.sat and the script stops with that
+       name. Sign-off's equivalence check proves the ECO netlist equal to the
+       synthesized patched RTL.
+   * - E-4
+     - A rebuild of 1.0 gives new GDS and parasitics checksums because of
+       header dates.
+     - low
+     - None needed: the 1.0 flow zeroes the GDS dates, and the ECO starts only
+       when the rebuilt DEF and netlist match the SHA-256 in the 1.0 release
+       notes.
+     - ``make eco-layout`` runs ``flow/scripts/eco_start_check.py`` first;
+       ``make eco-bad`` shows it failing on an edited DEF.
+   * - E-5
+     - ID still reads 0x0CDE0100, so firmware can only probe 0x0020, which a
+       1.0 engine answers with SLVERR.
+     - low
+     - ID reads 0x0CDE0110 in the RTL patch and the ECO.
+     - Every bench run's register check on the patched RTL, and on the ECO
+       netlist in sign-off's gate-level runs; ``make eco-checks`` reads ID
+       0x0CDE0110 on the ECO netlist after reset.

@@ -28,3 +28,8 @@ route_sram_buffer,6d13156,1,detailed route,31.1,0.0,7.8,0,0,12053,75283,margins.
 eco_sram_buffer,6d13156,1,hold ECO,31.0,0.0,12.2,0,0,12153,76595,margins.rst
 signoff_sram_buffer,6d13156,1,sign-off,40.6,0.0,11.9,0,0,12023,76595,margins.rst
 release_clean,6d13156,1,sign-off,40.6,0.0,11.9,0,0,12023,76595,release_1_0.rst
+eco_sat_first,patch draft,1,SAT_UNITS ECO,-39.1,,-181.3,0,,,76704,eco_sat_units.rst
+eco_sat_registered,e427259,1,SAT_UNITS ECO,31.0,0.0,10.5,0,,,76679,eco_sat_units.rst
+eco_sat_delayed_bin,e427259,1,SAT_UNITS ECO,31.0,0.0,10.3,0,,,76661,eco_sat_units.rst
+eco_sat_flag_repair,e427259,1,SAT_UNITS ECO,-67.5,,10.3,0,,,76679,eco_sat_units.rst
+eco_sat_final,e427259,1,SAT_UNITS ECO,31.0,0.0,11.8,0,,,76672,eco_sat_units.rst
