@@ -53,7 +53,7 @@ $(ECO_RESULTS)/5_eco.odb: $(RESULTS)/6_final.gds flow/eco_sat_units.tcl flow/scr
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_CHECK_DIR)
 	$(ECO_ENV) $(LAYOUT_BATCH) flow/eco_sat_units.tcl > $(ECO_LOGS)/5_4_eco.log 2>&1 \
 	  || (grep -E "^ECO STOP" $(ECO_LOGS)/5_4_eco.log || tail -30 $(ECO_LOGS)/5_4_eco.log; exit 1)
-	grep -E "^(Found|Clock of|STATUS clear|Flag buffers|Scan|Address decode|Added|Placed|Before repair|Repair added|Rerouting|ECO:|After the ECO)" $(ECO_LOGS)/5_4_eco.log
+	grep -E "^(Found|Clock of|Reset of|STATUS clear|Flag buffers|Scan|Address decode|Added|Placed|Before repair|Repair added|Rerouting|ECO:|After the ECO)" $(ECO_LOGS)/5_4_eco.log
 
 # Final database, DEF, netlist, parasitics and GDS of the ECO variant
 eco-final: $(ECO_RESULTS)/6_final.gds
@@ -156,12 +156,14 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(CELL_MODELS)
 # table must still equal doc/pin_order.rst, and the Vt table is the ECO's own.
 ECO_HANDOFF = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) HANDOFF=$(BUILD)/handoff_sat \
   HANDOFF_BAD=$(BUILD)/handoff_sat_bad RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH) FLOW_VARIANT=$(ECO_VARIANT) \
-  VT_DOC=doc/vt_mix_sat.rst HANDOFF_RUN="the release 1.1 ECO layout that make eco-final builds"
+  VT_DOC=doc/vt_mix_sat.rst HANDOFF_RUN="the release 1.1 ECO layout that make eco-final builds" \
+  HANDOFF_TARGET=eco-handoff TABLES_TARGET=eco-handoff-tables
 .PHONY: eco-handoff eco-handoff-tables eco-handoff-bad eco-handoff-check
 eco-handoff: $(ECO_SYNTH)/cde_engine.v
 	$(ECO_HANDOFF) handoff
 eco-handoff-tables:
-	$(ECO_HANDOFF) handoff-tables
+	test -s $(BUILD)/handoff_sat/vt_mix.rst
+	cp $(BUILD)/handoff_sat/vt_mix.rst doc/vt_mix_sat.rst
 eco-handoff-bad:
 	$(ECO_HANDOFF) handoff-bad
 

@@ -189,8 +189,135 @@ proc move_pin {inst pin net} {
 }
 
 # Nets that the ECO reads
-set core_in_reset [output_net u_core_reset.aligned\[1\]]
-set cfg_in_reset [output_net u_cfg_reset.aligned\[1\]]
+# Each domain's reset as its registers see it: past the scan-mode multiplexer
+# after the synchronizer, so that the tester's reset pin reaches the new
+# flops in scan mode as it reaches the 1.0 ones. The multiplexer is found as
+# the first gate after the synchronizer's last flop that scan_mode also
+# reaches, and its Liberty function, with scan_mode at 0, must pass the
+# flop's value (or its complement) whatever its other inputs are. Of the
+# reset tree's nets that are high in reset, the one driven nearest the new
+# logic is taken.
+proc buffer_tree {net inverted} {
+  set tree [dict create]
+  set front [list [list $net $inverted]]
+  while {[llength $front] > 0} {
+    set front [lassign $front item]
+    lassign $item net inverted
+    if {[dict exists $tree [$net getName]]} {
+      continue
+    }
+    dict set tree [$net getName] [list $net $inverted]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && ([is_buffer $inst] || [is_inverter $inst])} {
+        lappend front [list [inst_output $inst] [expr {$inverted ^ [is_inverter $inst]}]]
+      }
+    }
+  }
+  return $tree
+}
+
+proc evaluate {function values} {
+  set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {[dict get $values &]}]
+  set expression [string map {* && + || ! !} [subst $expression]]
+  return [expr $expression]
+}
+
+proc in_reset_net {register near} {
+  global block
+  set scan_port [$block findBTerm scan_mode]
+  if {$scan_port eq "NULL"} {
+    stop "no scan_mode port"
+  }
+  set scan_tree [buffer_tree [$scan_port getNet] 0]
+  set flop_tree [buffer_tree [output_net $register] 1]
+  set mux "NULL"
+  dict for {name item} $flop_tree {
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [is_buffer $inst] || [is_inverter $inst] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL" && [dict exists $scan_tree [[$other getNet] getName]]} {
+          if {$mux ne "NULL" && $mux ne $inst} {
+            stop "more than one scan-mode gate after $register"
+          }
+          set mux $inst
+        }
+      }
+    }
+  }
+  if {$mux eq "NULL"} {
+    stop "no scan-mode multiplexer after $register"
+  }
+  set output_pin [[[driver [inst_output $mux]] getMTerm] getName]
+  set function [get_property [lindex [get_lib_pins */[master_name $mux]/$output_pin] 0] function]
+  set fixed [dict create]
+  set free {}
+  set flop_pin ""
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net_name [[$iterm getNet] getName]
+    if {[dict exists $scan_tree $net_name]} {
+      dict set fixed $pin [lindex [dict get $scan_tree $net_name] 1]
+    } elseif {[dict exists $flop_tree $net_name]} {
+      set flop_pin $pin
+      set flop_inverted [lindex [dict get $flop_tree $net_name] 1]
+    } else {
+      lappend free $pin
+    }
+  }
+  set outputs {}
+  foreach value {0 1} {
+    set seen {}
+    for {set combination 0} {$combination < (1 << [llength $free])} {incr combination} {
+      set values $fixed
+      dict set values $flop_pin [expr {$value ^ $flop_inverted}]
+      for {set bit 0} {$bit < [llength $free]} {incr bit} {
+        dict set values [lindex $free $bit] [expr {($combination >> $bit) & 1}]
+      }
+      lappend seen [evaluate $function $values]
+    }
+    if {[llength [lsort -unique $seen]] != 1} {
+      stop "[$mux getName] does not pass $register with scan_mode at 0"
+    }
+    lappend outputs [lindex $seen 0]
+  }
+  if {[lindex $outputs 0] == [lindex $outputs 1]} {
+    stop "[$mux getName] holds a constant with scan_mode at 0"
+  }
+  # the synchronizer's flop is 1 out of reset, so "in reset" is its complement
+  set output_inverted [expr {[lindex $outputs 1] == 0}]
+  lassign [$near getLocation] near_x near_y
+  set best "NULL"
+  set best_distance 1e18
+  dict for {name item} [buffer_tree [inst_output $mux] $output_inverted] {
+    lassign $item net inverted
+    set source [driver $net]
+    if {!$inverted || $source eq "NULL"} {
+      continue
+    }
+    lassign [[$source getInst] getLocation] x y
+    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    stop "no net of [$mux getName]'s tree that is high in reset"
+  }
+  puts "Reset of [lindex [split $register .] 0]: [$best getName], past [$mux getName] ([master_name $mux])"
+  return $best
+}
+
+set core_in_reset [in_reset_net u_core_reset.aligned\[1\] [register u_core_regs.sticky\[2\]]]
+set cfg_in_reset [in_reset_net u_cfg_reset.aligned\[1\] [register u_regs.state\[1\]]]
 
 # The deepest net of a cfg register's buffer tree on its way to core logic,
 # in the polarity asked for (true or inverted) and at most max_depth cells
