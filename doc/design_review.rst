@@ -241,7 +241,7 @@ new run failing on broken copies of the patched RTL.
        and filler is taken only under new cells and filled again after
        routing.
      - Sign-off's frozen check on the ECO: cells_moved 0, cells_removed 0,
-       cells_resized 0, cells_added 77 (goal at most 106). It counts no
+       cells_resized 0, cells_added 78 (goal at most 106). It counts no
        filler (``runs/eco_sat_units.rst``).
    * - E-3
      - The per-unit clamp nets need not survive flat synthesis, so the ECO

@@ -132,3 +132,8 @@ Nothing is open in the sign-off. What is weak or left out:
   AXI inputs.
 * The placed size, about 70,000 instances, is the corrected plan; the first
   estimate was 50,000.
+* The sign-off command's mutant check once failed to start a bench script of
+  its own ("Text file busy") in a clean-checkout run of commit 4722c73, which
+  changes no design file of this release. The same check passed on a second
+  try and in the release run (``runs/mutants_harness.rst``). It is taken as a
+  fault of the command's harness, and ``make signoff`` does not retry it.

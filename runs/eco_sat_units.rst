@@ -9,7 +9,7 @@ eight unit flags and the STATUS sticky flops by name, checks that the sticky
 flops' leaf reaches core_clk through buffers only, locks every 1.0 cell and
 makes every 1.0 cell and net don't-touch, and then adds its cells on nets of
 its own. The figures below are from the last run of that script, at commit
-b9e1ac6, and from sign-off's frozen, slack and electrical checks on it.
+a71dfbc, and from sign-off's checks on it.
 
 What the ECO adds
 -----------------
@@ -38,7 +38,7 @@ changes a term:
   only the read data needs new logic: bits 7:0 take SAT_UNITS and bits 10:8
   and 1:0 drop the STATUS bits in READ_ACCEPT, and ID bit 4 is set.
 
-.. list-table:: Cells added (``make eco-final``; sign-off's frozen check counts the same 77)
+.. list-table:: Cells added (``make eco-final``; sign-off's frozen check counts the same 78)
    :header-rows: 1
 
    * - Cell
@@ -65,11 +65,11 @@ changes a term:
      - 7, 1
      - read data bits 7:0 (bit 4 with ID)
    * - BUFx4
-     - 7
-     - beside the five far unit flags, and 2 hold buffers from repair
+     - 11
+     - beside the five far unit flags, and 6 hold buffers from repair
    * - BUFx2
-     - 9
-     - 8 hold buffers and 1 slew buffer from repair
+     - 6
+     - 4 hold buffers and 2 slew buffers from repair
 
 The patch synthesized alone (``eco/sat_units_alone.sv``, ``make
 eco-patch-size``) is 53 cells, so the goal is at most 106. The two register
@@ -78,8 +78,8 @@ synthesis folds the new read term into the existing read multiplexer; that
 figure is not what an ECO can reach by adding cells beside a frozen netlist.
 The script removed 129 filler cells, only under new cells, and filled the
 gaps again after routing. Sign-off's frozen check counts neither filler
-removed nor filler added (cells_added 77, cells_moved 0, cells_removed 0,
-cells_resized 0). 139 nets were rerouted.
+removed nor filler added (cells_added 78, cells_moved 0, cells_removed 0,
+cells_resized 0). 140 nets were rerouted.
 
 Timing on the changed paths
 ---------------------------
@@ -165,11 +165,21 @@ What failed on the way
      - -67.5 / +10.3
      - Repair buffered the flag net at its driver and put the 1.0 sat_event
        path to sticky[0] behind a chain of new buffers.
-   * - final
+   * - buffers beside the far flags
      - 66 + 11
      - +31.0 / +11.8
      - Buffers beside the far flags, and the bin bit on the sticky data side
-       at the data's depth.
+       at the data's depth. Sign-off passed as a whole (29 checks, with
+       ``--record``). The equivalence check of the hand-off views, which
+       leaves scan_mode free, found s_axi_rdata[0] differing: the new logic
+       took its reset from the synchronizer's last flop, so in scan mode the
+       tester's reset pin did not reach it.
+   * - final
+     - 66 + 12
+     - +31.0 / +7.8
+     - The reset of each domain is taken past its scan-mode multiplexer, on
+       the reset tree's net nearest the new logic; the multiplexer's Liberty
+       function is checked to pass the flop's value with scan_mode at 0.
 
 One try in between stopped in the script itself, because the bin bit was
 asked for at depth 0, where it is still inverted. The ECO's own checks stop
@@ -182,14 +192,11 @@ release notes give b514c2a1e1dd9dd1...").
 Open and weak
 -------------
 
-* The new flops take their reset from the synchronizer flop
-  ``u_core_reset.aligned[1]`` rather than from the scan-mode mux after it, so
-  in scan capture the tester's reset pin does not reach them. The function is
-  the same with scan_mode low, which sign-off's equivalence check proves.
-* The STATUS clear enable and the decode loads of the address bits are found
-  by the netlist's structure. The script stops when it finds other than one
-  enable, three sticky gates, one inverter on each address bit, or a gate
-  that carries an address bit both to decode and to a register, and
-  sign-off's equivalence check proves the result.
+* The STATUS clear enable, the decode loads of the address bits and each
+  domain's reset multiplexer are found by the netlist's structure. The script stops when it finds other than one
+  enable, three sticky gates, one inverter on each address bit, a gate that
+  carries an address bit both to decode and to a register, or a multiplexer
+  that does not pass its flop with scan_mode at 0. Sign-off's equivalence
+  check and the hand-off's, with scan_mode free, prove the result.
 * The remap makes the 1.0 decode see STATUS at 0x0020, so every path through
   the decode gains two gates.
