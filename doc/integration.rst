@@ -186,6 +186,26 @@ Vt mix
 The block uses RVT and LVT cells only. The counts and areas by class are in
 ``doc/vt_mix.rst``, generated from the final netlist and layout.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the 1.0 layout (``doc/release_1_1.rst``), so a chip
+that placed the 1.0 block keeps its floorplan. ``make eco-handoff`` writes the
+1.1 views into ``build/handoff_sat/`` with the same scripts and checks. The
+abstract LEF is byte-identical to that of release 1.0, and the pin order
+table lists the same pins on the same edges in the same order. The netlist,
+GDS, parasitics and Liberty model are new, and must replace the 1.0 ones
+together. The SDC of each mode names another register as the reference pin
+of the port delays, because the nine new flops moved the mean clock arrival;
+the delays themselves are unchanged, and the hand-off check finds every slack
+equal to that of the project's constraints within 0.5 ps.
+
+On the 1.1 layout the crossing paths tolerate cfg_clk up to 95.1 ps later or
+70.1 ps earlier than core_clk at its pin (``make eco-checks`` with sign-off's
+parasitics, in the release 1.1 run), so the 35 ps asked of the chip above
+still holds. The new register is described in
+``doc/interface.rst``; firmware tells the releases apart by ID.
+
 Known limits
 ------------
 

@@ -85,7 +85,8 @@ Timing on the changed paths
 ---------------------------
 
 ``make eco-paths`` times the registers that the ECO changed on each layout's
-own extracted wires, setup at SS and hold at FF:
+own extracted wires (the flow's parasitics), setup at SS and hold at FF, here
+on the final layout:
 
 .. list-table::
    :header-rows: 1
@@ -97,35 +98,38 @@ own extracted wires, setup at SS and hold at FF:
      - Hold 1.1
    * - STATUS sticky bits (3)
      - +110.2 ps
-     - +121.2 ps
+     - +132.8 ps
      - +18.0 ps
-     - +24.6 ps
+     - +24.7 ps
    * - read data 10:0 (11)
      - +305.4
-     - +216.5
+     - +235.0
      - +21.3
      - +21.3
    * - slave state and responses (9)
      - +314.0
-     - +270.3
+     - +312.9
      - +21.4
      - +21.4
    * - requests to the core (47)
      - +228.6
-     - +186.6
+     - +227.8
      - +21.0
      - +21.0
    * - SAT_UNITS flags (9)
      - none
-     - +460.3
+     - +473.1
      - none
-     - +18.5
+     - +17.0
 
-The cfg-side paths lose 40 to 90 ps to the new decode and read gates, and
-keep more than 180 ps. The clock pair window (``make eco-checks``) is 81.9 ps
-with cfg_clk later (request_toggle to access_write) and 79.7 ps with it
-earlier (request_data[15] to access_wdata[15]), against 91.6 and 75.6 ps on
-1.0, and at least 35 ps is asked.
+The read data loses 70 ps to the new read gates and keeps 235 ps; the other
+cfg-side paths through the remapped decode lose about 1 ps. The worst hold of
+every group is a scan path. The clock pair window (``make eco-checks``) is
+95.1 ps with cfg_clk later (request_toggle to access_wdata[27]) and 70.1 ps
+with it earlier (request_data[15] to access_wdata[15]) on sign-off's
+parasitics in the release run, against 91.6 and 75.6 ps on 1.0, and at least
+35 ps is asked. On the flow's own parasitics the same layout gave 80.9 and
+75.4 ps.
 
 What failed on the way
 ----------------------
@@ -199,4 +203,4 @@ Open and weak
   that does not pass its flop with scan_mode at 0. Sign-off's equivalence
   check and the hand-off's, with scan_mode free, prove the result.
 * The remap makes the 1.0 decode see STATUS at 0x0020, so every path through
-  the decode gains two gates.
+  the decode gains two gates (about 1 ps of setup on this layout).

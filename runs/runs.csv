@@ -32,4 +32,7 @@ eco_sat_first,patch draft,1,SAT_UNITS ECO,-39.1,,-181.3,0,,,76704,eco_sat_units.
 eco_sat_registered,e427259,1,SAT_UNITS ECO,31.0,0.0,10.5,0,,,76679,eco_sat_units.rst
 eco_sat_delayed_bin,e427259,1,SAT_UNITS ECO,31.0,0.0,10.3,0,,,76661,eco_sat_units.rst
 eco_sat_flag_repair,e427259,1,SAT_UNITS ECO,-67.5,,10.3,0,,,76679,eco_sat_units.rst
-eco_sat_final,e427259,1,SAT_UNITS ECO,31.0,0.0,11.8,0,,,76672,eco_sat_units.rst
+eco_sat_flag_buffers,e427259,1,SAT_UNITS ECO,31.0,0.0,11.8,0,,,76672,eco_sat_units.rst
+signoff_sat_flag_buffers,e427259,1,sign-off,40.6,0.0,11.7,0,0,12034,76672,eco_sat_units.rst
+eco_sat_final,e427259,1,SAT_UNITS ECO,31.0,0.0,7.8,0,,,76673,eco_sat_units.rst
+release_1_1_clean,e427259,1,sign-off,40.6,0.0,7.5,0,0,12034,76673,release_1_1.rst
