@@ -82,13 +82,14 @@ Targets
      - Release 1.1
    * - clock
      - 850 MHz at SS, 0.63 V, 100 C
-     - setup setup +40.6 ps at SS, hold +7.5 ps at FF
+     - setup +40.6 ps at SS, hold +7.5 ps at FF
    * - frozen layout
      - no cell moved or removed
      - 0 moved, 0 removed, 0 resized
    * - cells added
      - at most 106, twice the 53 cells of the patch synthesized alone
-     - 78, of them 9 flops, 52 logic cells, 5 buffers beside the far flags, and 12 from repair (10 hold buffers, 2 for slew)
+     - 78: 9 flops, 52 logic cells, 5 buffers beside the far flags, and 12
+       from repair (10 hold buffers, 2 for slew)
    * - skew between the clock pins
      - 35 ps either way
      - cfg_clk up to 95.1 ps later or 70.1 ps earlier
@@ -116,8 +117,8 @@ The figures come from the release run's sign-off of cde_engine_sat and its
 is on a 1.0 scan path that the ECO did not edit (u_core_regs.access_wdata[14]
 to u_response.bank_write_data[12]); what moved it by 4.4 ps, the nine new
 clock sinks or the rerouted nets nearby, was not traced. The setup slack at
-SS is that of release 1.0. The 1.0 figures are
-unchanged (``doc/release_1_0.rst``). The patch alone is the logic that
+SS is that of release 1.0. The 1.0 figures are unchanged
+(``doc/release_1_0.rst``). The patch alone is the logic that
 ``eco/sat_units_alone.sv`` holds, synthesized with the flow's settings by
 ``make eco-patch-size``.
 
@@ -152,10 +153,10 @@ checked again against flat timing of the ECO layout.
      - new
    * - ``cde_engine_func.sdc``
      - ``08195ea91e30c385824ca410f02c456a058c20ddf20f7a14e960ce88b7d28ecf``
-     - new
+     - new reference register for the port delays, the same delays
    * - ``cde_engine_shift.sdc``
      - ``48e0a21e1381fac62d59bc767d28e1156cf9162cf4808080c2c0b8610c65fab7``
-     - new
+     - new reference register for the port delays, the same delays
    * - ``vt_mix.rst``
      - ``d48eac8f77d9567f9cbe00fd9301f88835abf3c9b32b83eb7903f91a952c45aa``
      - new
