@@ -83,6 +83,11 @@ placement against the 1.0 final DEF, with cells_resized 0 and 147 nets
 rerouted. The record check compared with the figures that the whole
 ``--record`` run of the layout before the reset fix wrote into
 ``runs/signoff.csv``; the hold slack moved by 4.1 ps, against 23.5 ps allowed.
+After the release, ``signoff run signoff/cde_engine_sat.toml --only
+placement,routing,slack,power --record`` on the working build's identical
+layout wrote the eight figures of those checks (setup 0.040633 ns, hold
+0.007538 ns, 86.7933 mW, cell area 12,034.1 um2, wire length 357,544 um), so
+the record now holds the release's figures.
 
 .. list-table::
    :header-rows: 1

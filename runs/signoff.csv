@@ -17,17 +17,17 @@ cde_engine,timed_endpoints,67559
 cde_engine,wire_length_um,355022
 cde_engine_sat,bench_block_cycles,4096
 cde_engine_sat,bench_latency_cycles,16489
-cde_engine_sat,cell_area_um2,12033.9
+cde_engine_sat,cell_area_um2,12034.1
 cde_engine_sat,core_area_um2,54992.6
 cde_engine_sat,die_area_um2,56023.3
 cde_engine_sat,excepted_endpoints,14
 cde_engine_sat,exceptions,10
-cde_engine_sat,hold_slack_ns,0.011678
+cde_engine_sat,hold_slack_ns,0.007538
 cde_engine_sat,latency_spread_cycles,0
 cde_engine_sat,max_delays_ns,3.528
 cde_engine_sat,period_ns,1.176
-cde_engine_sat,power_mw,86.7892
-cde_engine_sat,setup_slack_ns,0.040631
+cde_engine_sat,power_mw,86.7933
+cde_engine_sat,setup_slack_ns,0.040633
 cde_engine_sat,synth_cells,63775
 cde_engine_sat,timed_endpoints,67595
-cde_engine_sat,wire_length_um,356676
+cde_engine_sat,wire_length_um,357544
