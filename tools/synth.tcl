@@ -34,7 +34,12 @@ read_rtl -top cde_engine -parameter ROTATORS=$rotators {*}$::env(RTL_FILES)
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium -content_names -stages $out/stages
+# Effort: medium unless SYNTH_EFFORT names another
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -content_names -stages $out/stages
 report_results
 write_netlist -flat $out/cde_engine.v
 write_register_record $out/registers.txt
