@@ -3,16 +3,43 @@
 include tools/tools.mk
 
 THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/cde_engine.toml
 ROTATORS ?= 1
 BUILD := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_10 := rtl/cde_pkg.sv $(filter-out rtl/cde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-RTL_FILES ?= rtl/cde_pkg.sv $(filter-out rtl/cde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LIBS_MK := $(BUILD)/libs/libs.mk
+# Release 1.2, the 1 GHz grade (make GRADE=1g TARGET): the release 1.1 RTL
+# with the grade's patches, its own constraints, flow settings and variant
+GRADE ?=
+GRADE_SRC := $(BUILD)/grade/src
+ifeq ($(GRADE),1g)
+SIGNOFF_CONFIG ?= signoff/cde_engine_1g.toml
+RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_10))
+FUNC_SDC := sdc/cde_engine_1g_func.sdc
+FLOW_CONFIG := flow/config_1g.mk
+SYNTH_DIR := $(BUILD)/synth/grade1g
+FLOW_VARIANT := grade1g
+CHECKS := $(BUILD)/checks_1g
+PLACE_TARGET := 80000
+SYNTH_SDC := $(BUILD)/grade/synth.sdc
+SYNTH_EFFORT := high
+else ifeq ($(GRADE),)
+SIGNOFF_CONFIG ?= signoff/cde_engine.toml
+RTL_FILES ?= $(RTL_10)
+FUNC_SDC := sdc/cde_engine_func.sdc
+FLOW_CONFIG := flow/config.mk
 SYNTH_DIR := $(BUILD)/synth/rotators$(ROTATORS)
-NETLIST := $(SYNTH_DIR)/cde_engine.v
 FLOW_VARIANT := rotators$(ROTATORS)
+CHECKS := $(BUILD)/checks
+PLACE_TARGET := 70000
+else
+$(error GRADE must be empty, for release 1.0, or 1g)
+endif
+
+SYNTH_SDC ?= $(FUNC_SDC)
+SYNTH_EFFORT ?= medium
+LIBS_MK := $(BUILD)/libs/libs.mk
+NETLIST := $(SYNTH_DIR)/cde_engine.v
 FLOW_WORK := $(abspath $(BUILD)/flow)
 RESULTS := $(FLOW_WORK)/results/asap7/cde_engine/$(FLOW_VARIANT)
 LOGS := $(FLOW_WORK)/logs/asap7/cde_engine/$(FLOW_VARIANT)
@@ -24,10 +51,10 @@ CHECK_DIR := $(BUILD)/check/$(FLOW_VARIANT)
 # flops and the half-size cells that the platform keeps out for congestion
 DONT_USE := *_SL *_ASAP7_75t_SL DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*
 
-REPORT = RESULTS=$(RESULTS) SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)"
+REPORT = RESULTS=$(RESULTS) SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)"
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
   SYNTH_NETLIST=$(abspath $(NETLIST))
 
@@ -39,11 +66,16 @@ $(LIBS_MK): flow/scripts/derive_libs.tcl
 	tclsh flow/scripts/derive_libs.tcl $(PLATFORM_DIR) $(BUILD)/libs
 
 # Synthesis
+# The grade's synthesis reads its functional constraints with a setup margin.
+$(BUILD)/grade/synth.sdc: sdc/cde_engine_1g_func.sdc sdc/cde_engine_1g_synth_margin.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
 synth: $(NETLIST)
-$(NETLIST): $(LIBS_MK) $(RTL_FILES) sdc/cde_engine_func.sdc tools/synth.tcl
+$(NETLIST): $(LIBS_MK) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" DONT_USE_CELLS="$(DONT_USE)" \
-	  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=sdc/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) \
+	  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_RUN) $(SYNTH_DIR) $(ROTATORS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	tclsh flow/scripts/unit_cells.tcl $(NETLIST) $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) > $(SYNTH_DIR)/unit_cells.txt
@@ -51,11 +83,11 @@ $(NETLIST): $(LIBS_MK) $(RTL_FILES) sdc/cde_engine_func.sdc tools/synth.tcl
 
 # Floorplan: outline, macros, taps, power grid, scan flops
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(NETLIST) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/reset_bypass.tcl \
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_CONFIG) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/reset_bypass.tcl \
     flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp sdc/cde_engine_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
 
@@ -140,7 +172,7 @@ signoff:
 # Floorplan and scan targets on the placed design
 check: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECK_DIR)
-	RESULTS=$(RESULTS) FLOW_CONFIG=flow/config.mk CHECK_DB=$(RESULTS)/3_place.odb \
+	RESULTS=$(RESULTS) FLOW_CONFIG=$(FLOW_CONFIG) CHECK_DB=$(RESULTS)/3_place.odb \
 	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1 \
 	  || (grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log; exit 1)
 	grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log
@@ -152,7 +184,7 @@ check-bad: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECK_DIR)
 	RESULTS=$(RESULTS) BAD_DB=$(abspath $(CHECK_DIR))/bad.odb \
 	  $(LAYOUT_BATCH) tests/cases/floorplan_bad/make_bad.tcl > $(CHECK_DIR)/make_bad.log 2>&1
-	if RESULTS=$(RESULTS) FLOW_CONFIG=flow/config.mk CHECK_DB=$(CHECK_DIR)/bad.odb \
+	if RESULTS=$(RESULTS) FLOW_CONFIG=$(FLOW_CONFIG) CHECK_DB=$(CHECK_DIR)/bad.odb \
 	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -E "^FAIL" $(CHECK_DIR)/check_bad.log
@@ -163,7 +195,7 @@ check-bad: $(RESULTS)/3_place.odb
 	RESULTS=$(RESULTS) BAD_DB=$(abspath $(CHECK_DIR))/reset_bad.odb \
 	  $(LAYOUT_BATCH) tests/cases/reset_bad/make_bad.tcl > $(CHECK_DIR)/make_reset_bad.log 2>&1 \
 	  || (tail -5 $(CHECK_DIR)/make_reset_bad.log; exit 1)
-	if CHECK_DB=$(CHECK_DIR)/reset_bad.odb SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	if CHECK_DB=$(CHECK_DIR)/reset_bad.odb SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
 	  $(LAYOUT_BATCH) flow/scripts/check_reset_paths.tcl > $(CHECK_DIR)/reset_paths_bad.log 2>&1; then \
 	  echo "check_reset_paths passed a core reset that skips its retiming flops"; exit 1; fi
 	grep -E "^(FAIL|reset_paths)" $(CHECK_DIR)/reset_paths_bad.log | tail -4
@@ -218,3 +250,4 @@ clean:
 include checks.mk
 include handoff.mk
 include eco.mk
+include grade.mk

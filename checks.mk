@@ -2,7 +2,6 @@
 
 include tools/sim.mk
 
-CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells/asap7_rvt.v $(CHECKS)/cells/asap7_lvt.v
 SRAM_MODEL := rtl/models/fakeram7_2048x39.v
 STITCH_LOG := $(LOGS)/3_1_place_gp_skip_io.log
@@ -10,7 +9,7 @@ CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_2
 LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
 MODEL_DEFAULTS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import cde_model as m; print("+scale=%06X +shift=%X" % (m.SCALE_DEFAULT, m.SHIFT_DEFAULT))')
 
-.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary clock-pair margins unit mutant-proofs random-start
+.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary clock-pair margins margins-placed unit mutant-proofs random-start
 
 # Model self-checks and the unit benches
 unit:
@@ -42,7 +41,7 @@ review-bad:
 # database (its bad input is in check-bad)
 reset-paths: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECK_DIR)
-	CHECK_DB=$(RESULTS)/3_place.odb SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	CHECK_DB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
 	  $(LAYOUT_BATCH) flow/scripts/check_reset_paths.tcl > $(CHECK_DIR)/reset_paths.log 2>&1 \
 	  || (grep -E "^(FAIL|reset_paths)" $(CHECK_DIR)/reset_paths.log; exit 1)
 	grep -E "^reset_paths" $(CHECK_DIR)/reset_paths.log
@@ -132,7 +131,7 @@ clock-report:
 place-summary: $(CHECK_DIR)/report_place.log $(CHECK_DIR)/check_floorplan.log
 	mkdir -p $(CHECKS)
 	python3 signoff/scripts/place_summary.py --report $(CHECK_DIR)/report_place.log \
-	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/place_summary.txt
+	  --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/place_summary.txt --target $(PLACE_TARGET)
 
 # Paths between core_clk and cfg_clk, and the margins, on the routed block.
 # They read sign-off's parasitics where a sign-off run newer than the final
@@ -145,7 +144,7 @@ clock-pair: $(RESULTS)/6_final.gds
 	rm -rf $(CHECKS)/clock_pair && mkdir -p $(CHECKS)/clock_pair
 	for corner in slow:SS fast:FF; do \
 	  name=$${corner%:*}; $(CORNER_SPEF); \
-	  CORNER=$$name CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=sdc/cde_engine_func.sdc \
+	  CORNER=$$name CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=$(FUNC_SDC) \
 	    OUT=$(abspath $(CHECKS)/clock_pair) MIN_SKEW=$(CLOCK_PAIR_MIN) \
 	    LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
 	    $(LAYOUT_BATCH) flow/scripts/clock_pair_skew.tcl > $(CHECKS)/clock_pair/$$name.log 2>&1 \
@@ -157,7 +156,7 @@ margins: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)/margins
 	for corner in slow:SS fast:FF; do \
 	  name=$${corner%:*}; $(CORNER_SPEF); \
-	  CORNER=$$name CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=sdc/cde_engine_func.sdc \
+	  CORNER=$$name CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=$(FUNC_SDC) \
 	    LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
 	    $(LAYOUT_BATCH) flow/scripts/margins.tcl > $(CHECKS)/margins/$$name.log 2>&1 \
 	    || { grep -E "^(FAIL|margins)" $(CHECKS)/margins/$$name.log; exit 1; }; \
@@ -235,18 +234,29 @@ checks-bad: $(CELL_MODELS)
 	  LIBS_MACRO="$(LIBS_MACRO)" $(LAYOUT_BATCH) signoff/scripts/clock_report.tcl > $(CHECKS)/bad/clock_report.log 2>&1; then \
 	  echo "clock_report passed a database without a clock tree"; exit 1; fi
 	echo "clock-report, placed database without a tree:"; grep -m3 "FAIL" $(CHECKS)/bad/clock_report.log | sed 's/^/  /'
-	for placed in 60000 80000; do \
+	for placed in $$(($(PLACE_TARGET) * 6 / 7)) $$(($(PLACE_TARGET) * 8 / 7)); do \
 	  printf 'Placed instances: %d (%d without 4440 taps)\n' $$placed $$((placed - 4440)) > $(CHECKS)/bad/report_place_$$placed.log; \
 	  if python3 signoff/scripts/place_summary.py --report $(CHECKS)/bad/report_place_$$placed.log \
-	    --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/bad/place_summary_$$placed.txt \
+	    --floorplan $(CHECK_DIR)/check_floorplan.log --output $(CHECKS)/bad/place_summary_$$placed.txt --target $(PLACE_TARGET) \
 	    > $(CHECKS)/bad/place_summary_$$placed.log 2>&1; then \
 	    echo "place-summary passed $$placed placed instances"; exit 1; fi; \
 	  echo "place-summary, $$placed placed instances:"; grep "FAIL" $(CHECKS)/bad/place_summary_$$placed.log | sed 's/^/  /'; \
 	done
-	(cat sdc/cde_engine_func.sdc; echo 'set_clock_groups -asynchronous -group core_clk -group cfg_clk') > $(CHECKS)/bad/clock_groups.sdc
+	(cat $(FUNC_SDC); echo 'set_clock_groups -asynchronous -group core_clk -group cfg_clk') > $(CHECKS)/bad/clock_groups.sdc
 	if CORNER=fast CHECK_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=$(CHECKS)/bad/clock_groups.sdc \
 	  OUT=$(abspath $(CHECKS)/bad/clock_pair) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
 	  $(LAYOUT_BATCH) flow/scripts/clock_pair_skew.tcl > $(CHECKS)/bad/clock_pair.log 2>&1; then \
 	  echo "clock_pair_skew passed with the two clocks made asynchronous"; exit 1; fi
 	echo "clock-pair, clocks made asynchronous:"; grep -m2 "FAIL" $(CHECKS)/bad/clock_pair.log | sed 's/^/  /'
 	echo "checks-bad: every check failed on its broken input"
+
+# Worst setup paths of the placed block by class, with estimated wires and
+# ideal clocks, to judge the RTL before the clock tree
+margins-placed: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)/margins
+	CORNER=slow CHECK_DB=$(RESULTS)/3_place.odb SPEF=placed SDC=$(FUNC_SDC) \
+	  LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/margins.tcl > $(CHECKS)/margins/placed.log 2>&1 \
+	  || { grep -E "^(FAIL|margins)" $(CHECKS)/margins/placed.log; tail -5 $(CHECKS)/margins/placed.log; exit 1; }
+	sed -n '/^Margins at/,$$p' $(CHECKS)/margins/placed.log > $(CHECKS)/margins/placed.txt
+	sed -n '/^Classes of/,/^$$/p' $(CHECKS)/margins/placed.txt

@@ -9,7 +9,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # Patched copy of the RTL, bench, model and design description
 eco-src: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(ECO_PATCHES) eco/relocate_design.py design.json $(RTL_FILES) $(wildcard rtl/models/*) \
+$(ECO_SRC)/design.json: $(ECO_PATCHES) eco/relocate_design.py design.json $(RTL_10) $(wildcard rtl/models/*) \
     $(wildcard tb/*.sv) $(wildcard model/*.py) $(shell find tests/cases -type f)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model design.json $(ECO_SRC)/

@@ -8,7 +8,7 @@ HANDOFF_DEF := $(HANDOFF_LOGS)/cde_engine.def
 HANDOFF_MASTERS := $(HANDOFF_LOGS)/masters.txt
 PYTHON_EXE ?= python3
 VIEW_ENV = RESULTS=$(RESULTS) LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)"
-PORT_ENV = LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" SDC=sdc/cde_engine_func.sdc
+PORT_ENV = LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" SDC=$(FUNC_SDC)
 
 # The outline and supply straps that chip integration was given: the frozen
 # core with a 1.08 um margin, and VDD and VSS straps every 6 um on M9

@@ -68,6 +68,86 @@ foreach bterm [$block getBTerms] {
   puts "Port flop [$flop getName] put beside $name"
   incr moved
 }
+
+# Port paths beside their pins
+# With PORT_PATHS_BESIDE_PINS, the buffers between each port flop and its pin
+# follow the flop, which the steps above may have moved, and an output flop's
+# other loads (its scan hop, which was stitched before the flop came back to
+# its pin) get a buffer of their own beside it. At 1 GHz the west pins leave
+# about 200 ps from pin to flop and flop to pin, which a stray buffer or a long
+# scan hop on the port net would spend.
+proc port_chain {net direction} {
+  set chain {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$direction eq "in" && [$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+        lappend chain $inst
+        set next [[$inst findITerm Y] getNet]
+      }
+      if {$direction eq "out" && [$iterm isOutputSignal] && [regexp {^(BUF|INV)} $master]} {
+        lappend chain $inst
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    set net $next
+  }
+}
+
+if {[info exists ::env(PORT_PATHS_BESIDE_PINS)] && $::env(PORT_PATHS_BESIDE_PINS)} {
+  set isolated 0
+  set followed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(in|out)_} $name -> direction]} {
+      continue
+    }
+    if {$name eq "in_accept"} {
+      set direction out
+    }
+    set flop [port_flop [$bterm getNet] $direction]
+    if {$flop eq ""} {
+      continue
+    }
+    set chain [port_chain [$bterm getNet] $direction]
+    lassign [$flop getLocation] flop_x flop_y
+    set pin [$bterm getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach inst $chain {
+      $inst setLocation $flop_x $pin_y
+      incr followed
+    }
+    if {$direction ne "out"} {
+      continue
+    }
+    set first [expr {[llength $chain] > 0 ? [lindex $chain end] : ""}]
+    set output_net [[$flop findITerm QN] getNet]
+    set others {}
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$first ne "" && [[$iterm getInst] getName] eq [$first getName]} {
+        continue
+      }
+      lappend others [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $others] > 0 && $first ne ""} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $others \
+        -location [list [expr {$flop_x / double($units)}] [expr {$flop_y / double($units)}]] \
+        -buffer_name ${name}_side -net_name ${name}_side
+      incr isolated
+    }
+  }
+  puts "Port paths: $followed buffers put beside their port flops, $isolated output flops' other loads buffered apart"
+  set moved [expr {$moved + $followed + $isolated}]
+}
+
 if {$moved > 0} {
   detailed_placement
   check_placement

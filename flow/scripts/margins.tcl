@@ -1,7 +1,15 @@
 # Worst setup paths at the slow corner or hold paths at the fast one, by unit, and the clock trees behind them
 
-source [file join [file dirname [info script]] routed_session.tcl]
-puts "Margins at the $corner corner on [file tail $::env(CHECK_DB)], parasitics from $::env(SPEF)"
+# SPEF=placed reads a placed block with estimated wires and ideal clocks, and
+# leaves out the clock trees.
+set placed [expr {$::env(SPEF) eq "placed"}]
+if {$placed} {
+  source [file join [file dirname [info script]] placed_session.tcl]
+  puts "Margins at the $corner corner on [file tail $::env(CHECK_DB)], wires estimated from placement, ideal clocks"
+} else {
+  source [file join [file dirname [info script]] routed_session.tcl]
+  puts "Margins at the $corner corner on [file tail $::env(CHECK_DB)], parasitics from $::env(SPEF)"
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -39,7 +47,7 @@ proc clock_pin {instance} {
 
 # Clock arrival at a register from its rising edge, late (max) or early (min)
 proc clock_time {pin kind} {
-  if {$pin eq "" || [$pin is_top_level_port]} {
+  if {$::placed || $pin eq "" || [$pin is_top_level_port]} {
     return ""
   }
   set clock [clock_pin [$pin instance]]
@@ -158,6 +166,20 @@ dict for {class members} $classes {
     [lindex $slacks [expr {$total / 2}]] $logic $cell $wire $clock]
 }
 
+# Worst endpoint of each class, and the register group it belongs to
+puts ""
+puts "Worst endpoint of each class"
+set shown {}
+foreach row $rows {
+  lassign $row slack start endpoint
+  set class "[lindex [unit_of $start] 0] -> [lindex [unit_of $endpoint] 0]"
+  if {[dict exists $shown $class]} {
+    continue
+  }
+  dict set shown $class 1
+  puts [format "  %-36s %+7.1f  %s -> %s" $class $slack $start $endpoint]
+}
+
 # Clock trees
 # Each tree is walked from its port through buffers, inverters and clock
 # gates. Arrivals of the rising edge are taken midway between early and
@@ -187,7 +209,7 @@ proc layer_lengths {net} {
   return $lengths
 }
 
-foreach clock_name {core_clk cfg_clk} {
+foreach clock_name [expr {$placed ? {} : {core_clk cfg_clk}}] {
   set port [$block findBTerm $clock_name]
   set port_box [$port getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]

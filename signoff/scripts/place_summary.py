@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--report", required=True, help="log of report_place.tcl on the placed design")
     parser.add_argument("--floorplan", required=True, help="log of check_floorplan.tcl on the placed design")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--target", type=int, default=TARGET, help="planned placed instances")
     args = parser.parse_args()
 
     failures = []
@@ -26,10 +27,11 @@ def main():
         failures.append(f"{args.report} gives {len(counts)} placed instance counts, not 1")
     else:
         placed, logic, taps = (int(value) for value in counts[0])
-        low = round(TARGET * (1 - MARGIN))
-        high = round(TARGET * (1 + MARGIN))
+        target = args.target
+        low = round(target * (1 - MARGIN))
+        high = round(target * (1 + MARGIN))
         lines.append(f"placed instances {placed:,} ({logic:,} and {taps:,} taps), "
-                     f"target about {TARGET:,} ({low:,} to {high:,}), {100 * placed / TARGET:.0f}% of it")
+                     f"target about {target:,} ({low:,} to {high:,}), {100 * placed / target:.0f}% of it")
         if placed > high:
             failures.append(f"{placed:,} placed instances, over {high:,}")
         if placed < low:

@@ -1,13 +1,15 @@
 #!/bin/sh
 # 64-point FFT unit test in all four configurations, then the same bench on a
-# copy of the rotator with the sign of the sine flipped in one product, which must fail.
+# copy of the rotator with the sign of the sine flipped in one product (in
+# either form of the product), which must fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/fft
+build=${UNIT_BUILD:-$root/build/fft}
+rtl=${UNIT_RTL:-$root/rtl}
 mkdir -p "$build"
-sources="$root/rtl/cde_fft64.sv $root/rtl/cde_sdf_butterfly.sv $root/rtl/cde_j_multiplier.sv \
-  $root/rtl/cde_w8_multiplier.sv $root/rtl/cde_marker_delay.sv"
+sources="$rtl/cde_fft64.sv $rtl/cde_sdf_butterfly.sv $rtl/cde_j_multiplier.sv \
+  $rtl/cde_w8_multiplier.sv $rtl/cde_marker_delay.sv"
 
 simulate() {
   name=$1
@@ -22,23 +24,24 @@ simulate() {
 
 status=0
 for inverse in 0 1; do
-  verilator --lint-only -Wall --quiet --top-module cde_fft64 -GINVERSE=$inverse -GROTATORS=1 $sources "$root/rtl/cde_rotator.sv" || status=1
-  verilator --lint-only -Wall --quiet --top-module cde_fft64 -GINVERSE=$inverse -GROTATORS=2 $sources "$root/rtl/cde_rotator.sv" || status=1
+  verilator --lint-only -Wall --quiet --top-module cde_fft64 -GINVERSE=$inverse -GROTATORS=1 $sources "$rtl/cde_rotator.sv" || status=1
+  verilator --lint-only -Wall --quiet --top-module cde_fft64 -GINVERSE=$inverse -GROTATORS=2 $sources "$rtl/cde_rotator.sv" || status=1
 done
 
 for inverse in 0 1; do
   for rotators in 1 2; do
     name=inverse${inverse}_rotators${rotators}
-    simulate "$name" "$root/rtl/cde_rotator.sv" $inverse $rotators
+    simulate "$name" "$rtl/cde_rotator.sv" $inverse $rotators
     result=$?
     grep -E "^fft64|PASS|FAIL" "$build/$name.log" || echo "FAIL fft64 $name: no result (see $build/$name.build.log)"
     [ $result -eq 0 ] || status=1
   done
 done
 
-sed 's/real_term <= b \* cosine_minus_sine;/real_term <= b * cosine_plus_sine;/' \
-  "$root/rtl/cde_rotator.sv" > "$build/cde_rotator_flipped.sv"
-if cmp -s "$root/rtl/cde_rotator.sv" "$build/cde_rotator_flipped.sv"; then
+sed -e 's/real_term <= b \* cosine_minus_sine;/real_term <= b * cosine_plus_sine;/' \
+  -e 's/assign real_weight = cosine_minus_sine;/assign real_weight = cosine_plus_sine;/' \
+  "$rtl/cde_rotator.sv" > "$build/cde_rotator_flipped.sv"
+if cmp -s "$rtl/cde_rotator.sv" "$build/cde_rotator_flipped.sv"; then
   echo "FAIL: the flipped rotator could not be made"
   exit 1
 fi

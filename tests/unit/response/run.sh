@@ -4,16 +4,17 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/response
+build=${UNIT_BUILD:-$root/build/response}
+rtl=${UNIT_RTL:-$root/rtl}
 cases=$root/tests/cases/unit_response
 mkdir -p "$build"
 
-verilator --lint-only -Wall --top-module cde_response "$root/rtl/cde_response.sv" \
-  "$root/rtl/cde_sram_2048x39.sv" "$root/rtl/models/fakeram7_2048x39.v"
+verilator --lint-only -Wall --top-module cde_response "$rtl/cde_response.sv" \
+  "$rtl/cde_sram_2048x39.sv" "$rtl/models/fakeram7_2048x39.v"
 
 verilator --binary --timing --assert -j 4 --quiet --top-module tb_response -Mdir "$build/obj" \
-  "$root/tests/unit/response/tb_response.sv" "$root/rtl/cde_response.sv" \
-  "$root/rtl/cde_sram_2048x39.sv" "$root/rtl/models/fakeram7_2048x39.v" > "$build/build.log" 2>&1
+  "$root/tests/unit/response/tb_response.sv" "$rtl/cde_response.sv" \
+  "$rtl/cde_sram_2048x39.sv" "$rtl/models/fakeram7_2048x39.v" > "$build/build.log" 2>&1
 "$build/obj/Vtb_response" +case="$cases" > "$build/run.log" 2>&1
 grep -E "^response|PASS" "$build/run.log"
 

@@ -4,16 +4,17 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/twiddle
+build=${UNIT_BUILD:-$root/build/twiddle}
+rtl=${UNIT_RTL:-$root/rtl}
 cases=$root/tests/cases/unit_twiddle
 mkdir -p "$build"
 
-verilator --lint-only -Wall --top-module cde_twiddle "$root/rtl/cde_twiddle.sv" "$root/rtl/cde_coefficient_table.sv"
+verilator --lint-only -Wall --top-module cde_twiddle "$rtl/cde_twiddle.sv" "$rtl/cde_coefficient_table.sv"
 
 for conjugate in 0 1; do
   verilator --binary --timing --assert -j 4 --quiet --top-module tb_twiddle -GCONJUGATE=$conjugate \
     -Mdir "$build/obj$conjugate" "$root/tests/unit/twiddle/tb_twiddle.sv" \
-    "$root/rtl/cde_twiddle.sv" "$root/rtl/cde_coefficient_table.sv" > "$build/build$conjugate.log" 2>&1
+    "$rtl/cde_twiddle.sv" "$rtl/cde_coefficient_table.sv" > "$build/build$conjugate.log" 2>&1
   "$build/obj$conjugate/Vtb_twiddle" +case="$cases" > "$build/run$conjugate.log" 2>&1
   grep -E "^twiddle|PASS" "$build/run$conjugate.log"
 done

@@ -1,0 +1,10 @@
+# cde_engine_1g, the 1 GHz grade: the settings of release 1.0 with the grade's
+# constraints and an outline sized from its own netlist
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(PROJECT_DIR)/sdc/cde_engine_1g_func.sdc
+export FROZEN_CORE =
+export PORT_PATHS_BESIDE_PINS = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
