@@ -175,10 +175,65 @@ the sites). The static drop inside the block is then 1.19% on VDD and 1.32% on
 VSS at the workload's power of 86.8 mW at TT, against 3% in the specification.
 It adds to the drop in the chip's grid above the block, so the chip must keep
 its own share within what is left of its total budget. The 256 engines draw
-about 22.2 W at that rate (0.34 W of it leakage at TT). Every SRAM figure rests
-on the macro's one typical view and on 4 mW per macro at full activity, from
-its abstract model, so the power and the drop are estimates. The SRAMs account
-for 57.2 mW of the 86.8.
+about 22.2 W at that rate (0.34 W of it leakage at TT, nearly all of it the
+SRAM model's own).
+
+The SRAMs account for 57.2 mW of the 86.8, and each macro's figure has two
+parts. The first is what the macro's Liberty model gives at the workload's
+activity, mainly 1.345 pJ on each clock edge and 0.129 mW of leakage. The
+response banks are clocked on every cycle, and each corner turn's banks sit
+behind its clock gate, which passes 61.5% of the workload's clock edges. The
+second part is the 4 mW per macro that sign-off adds on top of the Liberty
+power (``macro_mw`` in ``signoff/cde_engine.limits.toml``), which is the
+specification's estimate for an SRAM at full activity. The figures below
+are from sign-off's power check in the release 1.1 run
+(``runs/release_1_1.rst``). The release 1.0 sign-off in the same run gives
+0.0014 mW more over all ten.
+
+.. list-table:: SRAM power at the workload, TT (mW)
+   :header-rows: 1
+
+   * - Macro
+     - Liberty model
+     - Added by sign-off
+     - Total
+   * - u_ct0.u_bank0, u_ct0.u_bank1
+     - 1.545, 1.549
+     - 4.0 each
+     - 5.545, 5.549
+   * - u_ct1.u_bank0, u_ct1.u_bank1
+     - 1.549, 1.546
+     - 4.0 each
+     - 5.549, 5.546
+   * - u_ct2.u_bank0, u_ct2.u_bank1
+     - 1.552, 1.546
+     - 4.0 each
+     - 5.552, 5.546
+   * - u_ct3.u_bank0, u_ct3.u_bank1
+     - 1.547, 1.543
+     - 4.0 each
+     - 5.547, 5.543
+   * - u_response.u_bank0, u_response.u_bank1
+     - 2.431, 2.429
+     - 4.0 each
+     - 6.431, 6.429
+   * - all ten
+     - 17.237
+     - 40.0
+     - 57.237
+
+Of the Liberty part of all ten, 15.90 mW is internal power, 1.29 mW leakage
+and 0.05 mW the switching of the read data nets.
+
+The specification's 4 mW already stands for a whole macro at full activity, so
+the figure counts each macro twice. With the 4 mW alone the ten SRAMs take at
+most 40.0 mW, and the block 69.6 mW in either release, against the 86.79 mW
+(release 1.1) and 86.78 mW (release 1.0) that were signed off. About a fifth
+of the figure, 17.2 mW, is therefore counted twice, and the 256 engines would
+draw about 17.8 W. The static drop above was computed at the higher power and
+is pessimistic in the same way. It was not analysed again at 69.6 mW. The
+SRAMs have only their one typical view and an abstract model, so the power and
+the drop remain estimates.
 
 Vt mix
 ------

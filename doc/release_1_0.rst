@@ -127,7 +127,9 @@ Nothing is open in the sign-off. What is weak or left out:
   SRAMs are the kit's abstracts with no GDS of their own.
 * LVS traced metal and vias to the cells' pins; the kit has no LVS deck.
 * The rtl check rests 1,230 of 50,422 compare points on random cycles.
-* The SRAM timing and power rest on one typical view and 4 mW per macro.
+* The SRAM timing and power rest on one typical view, and the power on the
+  SRAM model's own power plus the 4 mW per macro that sign-off adds, which
+  counts each macro twice (``doc/integration.rst``).
 * The Liberty model asks for 17 to 20 ps more hold than the block needs at 25
   AXI inputs.
 * The placed size, about 70,000 instances, is the corrected plan; the first

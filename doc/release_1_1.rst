@@ -110,17 +110,21 @@ Targets
      - 70,231 at placement, 72,223 cells in the final layout with the ECO's 78
    * - power at the workload, TT
      -
-     - 86.8 mW, of which 57.2 mW in the SRAMs (estimate)
+     - 86.8 mW, of which 57.2 mW in the SRAMs (estimate, with each macro
+       counted twice, ``doc/integration.rst``)
 
 The figures come from the release run's sign-off of cde_engine_sat and its
-``make eco-checks``. The worst hold at FF, 4.4 ps less than in release 1.0,
-is on a 1.0 scan path that the ECO did not edit (u_core_regs.access_wdata[14]
-to u_response.bank_write_data[12]); what moved it by 4.4 ps, the nine new
-clock sinks or the rerouted nets nearby, was not traced. The setup slack at
-SS is that of release 1.0. The 1.0 figures are unchanged
-(``doc/release_1_0.rst``). The patch alone is the logic that
-``eco/sat_units_alone.sv`` holds, synthesized with the flow's settings by
-``make eco-patch-size``.
+``make eco-checks``. The worst hold at FF is 4.4 ps below that of release 1.0,
+but on another path, a 1.0 scan hop that the ECO did not edit
+(u_core_regs.access_wdata[14] to u_response.bank_write_data[12]). That hop
+lost 10.0 ps, from +17.6 ps on 1.0. Its capture flop is on the clock leaf of
+the STATUS sticky flops, where the ECO added its nine flops 15 to 71 um from
+the leaf's buffer. The leaf's load rose from 11.1 to 31.6 fF, so the clock
+reaches the flop 8.1 ps later with a slower edge, which asks 2.1 ps more hold
+(``runs/eco_sat_units.rst``). The setup slack at SS is that of release 1.0.
+The 1.0 figures are unchanged (``doc/release_1_0.rst``). The patch alone is
+the logic that ``eco/sat_units_alone.sv`` holds, synthesized with the flow's
+settings by ``make eco-patch-size``.
 
 Views
 -----
@@ -198,6 +202,10 @@ Nothing is open in either sign-off. What is weak or left out:
   and the SRAM timing and power are estimates, as in release 1.0.
 * The Liberty model asks for 17 to 20 ps more hold than the block needs at 25
   AXI inputs, as in release 1.0.
+* The ECO placed its nine flops without regard to their clock leaf. The leaf
+  now carries 31.6 fF against 11.1 fF in release 1.0, which took 10.0 ps of
+  hold at FF from a 1.0 scan hop (+7.5 ps left) and raised the slowest clock
+  pin at TT from 26.4 to 52.0 ps, where sign-off allows 60 ps.
 * ``make eco-handoff-bad`` (14 of 14 broken views failed their checks) ran on
   the working build's views, whose layout files are byte-identical to the
   clean clone's, and not in the clean clone.

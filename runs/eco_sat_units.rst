@@ -131,6 +131,96 @@ parasitics in the release run, against 91.6 and 75.6 ps on 1.0, and at least
 35 ps is asked. On the flow's own parasitics the same layout gave 80.9 and
 75.4 ps.
 
+Hold at FF
+----------
+
+Sign-off's worst hold at FF is +11.9 ps on the 1.0 layout and +7.5 ps on the
+ECO's, the same in func and shift mode. These are two different scan hops.
+The 1.0 figure is the hop from cosine[7] to shared[12] in u_ifft_col's
+rotator, which keeps +11.9 ps on the ECO layout. The 1.1 figure is the hop
+from u_core_regs.access_wdata[14] to the SI pin of
+u_response.bank_write_data[12], which had +17.6 ps on 1.0. The ECO therefore
+took 10.0 ps from that path, not 4.4 ps. The hop itself is a 1.0 one, and its
+data net has 1.65 fF on both layouts. The same path is the worst hold of the
+ECO layout at SS and TT too (+55.8 to +27.5 ps and +32.3 to +16.4 ps).
+
+The cause is the capture clock. bank_write_data[12] hangs on
+clknet_leaf_46_core_clk, the leaf of the STATUS sticky flops, which is where
+the ECO put its nine flops. The script places each new cell at the centre of
+the cells on its small signal nets and leaves clock nets out of that centre.
+The flops therefore landed 15 to 71 um from the leaf's buffer, while the 17
+sinks of 1.0 stand within 6 um of it. Because the leaf's pins changed, its
+wire was removed and routed again to reach the new flops, mostly on M6 and
+M7. The launching flop is on leaf 48, which the ECO did not change.
+
+.. list-table:: The path at FF, func mode, sign-off's parasitics and derates (release run)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - sinks on leaf 46
+     - 17
+     - 26
+   * - leaf 46 wire, load (pins and wire)
+     - 16 um, 11.1 fF
+     - 138 um, 31.6 fF
+   * - leaf 46 buffer (BUFx8), late delay
+     - 29.3 ps
+     - 35.4 ps
+   * - launch clock arrival, access_wdata[14]/CLK
+     - 176.7 ps
+     - 176.9 ps
+   * - data arrival, bank_write_data[12]/SI
+     - 214.9 ps
+     - 215.1 ps
+   * - capture clock arrival, bank_write_data[12]/CLK
+     - 203.0 ps
+     - 211.1 ps
+   * - clock slew at the capture pin
+     - 15.5 ps
+     - 34.6 ps
+   * - library hold time of the SI pin
+     - 6.0 ps
+     - 8.1 ps
+   * - hold slack
+     - +17.6 ps
+     - +7.5 ps
+
+Of the 10.0 ps, 6.1 ps is the leaf buffer's delay, 1.9 ps the longer wire to
+the capture pin, and 2.1 ps the hold time that the slower clock edge asks of
+the flop. Every other cell and net on the two clock paths, the common part and
+its pessimism removal included, moves by 0.2 ps or less, so coupling from new
+wires and changed parasitics on shared nets do not account for the loss. The
+load came mostly from the wire (wire capacitance 2.2 fF before, 18.1 fF after),
+and the nine clock pins added 3.6 to 4.7 fF. In the run before the reset fix
+the flops stood 11 to 27 um from the buffer, the leaf carried 22.7 fF and the
+path kept +11.7 ps, which is the 4.1 ps change that sign-off's record check
+saw. The final run placed most of the flops further out. The same leaf now
+has the slowest clock pin of the block, 52.0 ps at TT (sat_units[5]) against
+26.4 ps on 1.0, where sign-off allows 60 ps on ASAP7.
+
+We timed both layouts in OpenROAD, one session for each layout and mode, on
+the sign-off folders of the release run (``runs/release_1_1.rst``): the
+exported ``layout/final.odb``, ``parasitics/FF.spef`` and the fast Liberty
+files listed in ``timing/func/FF/sta.tcl``. Each session reads the SPEF,
+sources ``sdc/cde_engine_func.sdc`` or ``sdc/cde_engine_shift.sdc`` from the
+project's root with ``clock_tree_built`` set, propagates the clocks, sets
+on-chip variation and reads the SPEF again, as sign-off does. Then:
+
+.. code-block:: tcl
+
+   report_checks -path_delay min \
+     -from [get_pins {u_core_regs.access_wdata[14]$_DFFE_PP_/CLK}] \
+     -to [get_pins {u_response.bank_write_data[12]$_DFF_P_/SI}] \
+     -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 4
+   report_net -digits 3 clknet_leaf_46_core_clk
+
+and the same ``report_checks`` for the 1.0 rotator hop. The sessions give
+sign-off's slacks exactly (+17.573, +7.538 and +11.945 ps) in both modes.
+The wire lengths are the sums of the routed segments of the leaf in each
+final DEF. No script was kept for this.
+
 What failed on the way
 ----------------------
 
@@ -204,3 +294,10 @@ Open and weak
   check and the hand-off's, with scan_mode free, prove the result.
 * The remap makes the 1.0 decode see STATUS at 0x0020, so every path through
   the decode gains two gates (about 1 ps of setup on this layout).
+* The script places the nine flops without regard to their clock leaf, and
+  that is a weakness of the ECO. It should have kept them beside the leaf's
+  buffer, or fed them from a buffer of their own, and then checked hold on the
+  1.0 registers of that leaf and the leaf's slew. ``make eco-paths`` times
+  only the registers that the ECO changed, so it did not see the 10.0 ps that
+  the bank_write_data[12] scan hop lost at FF (see Hold at FF). The released
+  layout is not rebuilt, and the hop keeps +7.5 ps.
