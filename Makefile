@@ -20,9 +20,11 @@ FLOW_CONFIG := flow/config_1g.mk
 SYNTH_DIR := $(BUILD)/synth/grade1g
 FLOW_VARIANT := grade1g
 CHECKS := $(BUILD)/checks_1g
-PLACE_TARGET := 80000
+PLACE_TARGET := 79000
 SYNTH_SDC := $(BUILD)/grade/synth.sdc
 SYNTH_EFFORT := high
+SIGNOFF_OUT := $(BUILD)/signoff_1g
+XCHECK_ARGS := +sat_units
 else ifeq ($(GRADE),)
 SIGNOFF_CONFIG ?= signoff/cde_engine.toml
 RTL_FILES ?= $(RTL_10)
@@ -251,3 +253,4 @@ include checks.mk
 include handoff.mk
 include eco.mk
 include grade.mk
+include tests/grade/bench.mk

@@ -86,7 +86,7 @@ scan-sim: $(CELL_MODELS)
 define xcheck_run
 	mkdir -p $(XCHECK_DIR)
 	status=0; \
-	$(call SIM_RUN,tb_xcheck) $(2) tests/xcheck/tb_xcheck.sv $(MODEL_DEFAULTS) > $(XCHECK_DIR)/$(1).log 2>&1 || status=1; \
+	$(call SIM_RUN,tb_xcheck) $(2) tests/xcheck/tb_xcheck.sv $(MODEL_DEFAULTS) $(XCHECK_ARGS) > $(XCHECK_DIR)/$(1).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(XCHECK_DIR)/$(1).log | head -5 | sed 's/^/$(1): /'; \
 	grep -q "^PASS xcheck" $(XCHECK_DIR)/$(1).log || status=1; \
 	exit $$status

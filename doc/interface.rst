@@ -350,3 +350,29 @@ cleared at both ends, and the core end acts on no request while the cfg reset
 is applied, so a request cleared at one end first is never taken for a new one.
 The first AXI access in the first cfg_clk cycle after the reset ends is served
 normally.
+
+The 1 GHz grade
+---------------
+
+Release 1.2, the 1 GHz grade, has the ports, registers, access rules, block
+protocol and resets of release 1.1 as given above. Only the following differ.
+
+.. list-table:: Figures of the 1 GHz grade
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.0 and 1.1
+     - 1 GHz grade
+   * - core_clk
+     - 850 MHz (1.176 ns)
+     - 1,000 MHz (1.000 ns)
+   * - cfg_clk, core_clk divided by 2
+     - 425 MHz (2.352 ns)
+     - 500 MHz (2.000 ns)
+   * - latency L (in_start to out_start, less the overlap)
+     - 16,489 cycles
+     - 16,504 cycles
+
+Every cycle count in this document is in cycles of the grade's own clocks, so
+in_accept still pulses two cycles after in_start, a block still counts as in
+flight for six frames, and resets still act on the third and fifth edges.

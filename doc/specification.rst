@@ -519,3 +519,161 @@ budgets leave less.
    * - SRAM read data to its register
      - 218 ps clock to output, 240 ps after the 10% derate
      - about 900 ps, so the read register stands beside the read pins
+
+Release 1.2: the 1 GHz grade
+----------------------------
+
+The 1 GHz grade (sign-off name cde_engine_1g) is the same engine on a faster
+clock. Its function is that of release 1.1, with SAT_UNITS and ID 0x0CDE0110,
+and its ports, register map, block protocol and arithmetic are unchanged. Only
+the clocks, the latency, the size and the outline differ, and this section
+gives each figure that differs. ``make GRADE=1g`` builds it: the patch
+``grade/product_stages.patch`` is applied to the release 1.1 copy of the RTL,
+and the grade has its own functional constraints
+(``sdc/cde_engine_1g_func.sdc``), flow settings (``flow/config_1g.mk``) and
+flow variant (grade1g). Scan shift is unchanged, so the shift mode keeps
+``sdc/cde_engine_shift.sdc``.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - core_clk
+     - 1.000 ns (1,000 MHz)
+     - chip clock
+   * - cfg_clk
+     - 2.000 ns (500 MHz)
+     - core_clk divided by 2 in the chip, synchronous to it
+   * - both, in shift
+     - 10 ns (100 MHz)
+     - tester
+
+The corner (SS, 0.63 V, 100 C), the uncertainty (35 ps setup, 8 ps hold) and
+the 5% derate are those of 1.0. The chip's side of every port is that of the
+850 MHz engine, so the port budgets stay in picoseconds and count from the mean
+clock arrival at the registers, as in 1.0.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the engine at 1,000 ps
+   * - west inputs to their port flops, in_accept to its pin
+     - 765 ps
+     - 200 ps, less the port flop's distance from the mean arrival, kept
+       within about 20 ps at SS
+   * - east outputs
+     - 530 ps
+     - 435 ps
+   * - AXI4-Lite, both ways
+     - 1,180 ps of the 2,000 ps cfg_clk period
+     - 785 ps
+
+Pipeline cuts
+~~~~~~~~~~~~~
+
+At 1,000 ps a register-to-register path keeps about 915 ps after uncertainty
+and derate, and about 800 ps of logic. The products of 1.0 took 966 to 978 ps
+of cells, so each product gets one more register stage, and every other path
+stays as it was.
+
+.. list-table:: Units with a cut
+   :header-rows: 1
+
+   * - Unit
+     - Cycles (1.0)
+     - Cycles (grade)
+     - Cut
+   * - general rotator, one in each FFT pipeline
+     - 3
+     - 4
+     - the three real products are formed as halves, split at bit 9 of the
+       coefficient, and joined in the next cycle
+   * - W8 multiplier, two in each FFT pipeline
+     - 2
+     - 3
+     - 46341 is taken as 181 x 256 + 5, and the two products are joined,
+       rounded and clamped in the next cycle
+   * - twiddle and conjugate twiddle
+     - 5
+     - 6
+     - samples and weights are both split at bit 9, and the quarter products
+       are joined in the next cycle
+   * - response multiply
+     - 9
+     - 10
+     - as the twiddle, with the weights split at bit 8
+
+All sums stay exact, so the output is bit for bit that of release 1.1. What
+leaves with a product (its first and live markers and its saturation flag)
+moves by its unit's cut. What enters a product ahead of its cut (the rotator's
+coefficient index, the twiddle exponent with its lead of five samples, and the
+response read address with its two cycles of lead) is registered alongside
+the sample as before and does not move. Each unit aligns itself to the first
+marker it receives, so no constant elsewhere holds a unit's latency. Busy rises
+when a block is accepted and falls six frames after the last accepted
+block, as in 1.0. The last output sample of a block leaves L + 4,096 cycles
+after its in_start, 20,600 cycles in the grade, so busy still has 3,976 cycles
+to spare, and a second in_start or a SCALE write early in a block's flight is
+refused as before.
+
+Each butterfly holds its scale bit in a register beside each component's
+adders, and the response holds its shift a cycle. The data path's copies of
+SCALE and SHIFT change only while the engine is idle, and a block reaches these
+units thousands of cycles after its acceptance, so no sample sees the extra
+cycle.
+
+.. list-table:: Latency of the grade
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Cycles (1.0)
+     - Cycles (grade)
+   * - frame control
+     - 1
+     - 3
+     - 3
+   * - corner turn
+     - 4
+     - 4,037
+     - 4,037
+   * - 64-point FFT pipeline
+     - 4
+     - 79
+     - 82
+   * - twiddle
+     - 2
+     - 5
+     - 6
+   * - response multiply
+     - 1
+     - 9
+     - 10
+   * - output stage
+     - 1
+     - 3
+     - 3
+   * - total, in_start to out_start less the overlap
+     -
+     - 16,489
+     - 16,504
+
+The limit is still 17,500 cycles, and blocks still leave one every 4,096
+cycles. At an overlap of 1,024 and 1,000 MHz an engine carries 750 MS/s, and
+the 128 engines of one polarization 96.0 GS/s.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Synthesis at 1 GHz builds faster adders than at 850 MHz, and the cuts add
+about 2,400 flops. The plan's estimate of 75,000 placed instances is corrected
+by the first synthesis to about 73,000 synthesized cells and 79,000 placed
+instances, taps included, and ``make GRADE=1g place-summary`` holds the grade
+to 79,000 within 10%. The outline is sized by the rule of 1.0, 53% starting
+utilization on the grade's netlist with scan flops, with the macro row and the
+pin edges and order of 1.0. The columns and the south band are sized again by
+the cells of their units.
