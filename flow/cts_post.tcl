@@ -107,6 +107,35 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# cfg_clk tree delayed to core_clk's mean arrival
+# With BALANCE_CFG_CLOCK, buffers at the cfg_clk pin bring the mean arrival at
+# its registers to within 15 ps of core_clk's. The core_clk tree is some 250 ps
+# deeper, and without them the paths from cfg_clk to core_clk need that much
+# hold delay, which at 1 GHz leaves their setup no room for the skew that the
+# chip may bring between the two pins.
+if {[info exists ::env(BALANCE_CFG_CLOCK)] && $::env(BALANCE_CFG_CLOCK)} {
+  set core_mean [mean_clock_arrival core_clk slow]
+  set cfg_mean [mean_clock_arrival cfg_clk slow]
+  set start_mean $cfg_mean
+  set port_box [[$block findBTerm cfg_clk] getBBox]
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}] \
+    [expr {[[$block getCoreArea] yMin] / double($units) + 1.0}]]
+  set added 0
+  while {$core_mean - $cfg_mean > 15.0} {
+    if {$added >= 20} {
+      error "cfg_clk is still [format %.1f [expr {$core_mean - $cfg_mean}]] ps ahead of core_clk after 20 buffers"
+    }
+    insert_buffer -net cfg_clk -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+      -buffer_name cfg_clk_delay$added -net_name cfg_clk_delay$added
+    estimate_parasitics -placement
+    set cfg_mean [mean_clock_arrival cfg_clk slow]
+    incr added
+  }
+  puts [format "cfg_clk: %d buffers at its pin, mean arrival %.1f ps (was %.1f), core_clk %.1f ps" \
+    $added $cfg_mean $start_mean $core_mean]
+}
+
 # Port flops near the mean arrival
 # A port flop on a late or early leaf spends the pin budget, and sign-off
 # allows a port register 5% of the period from the mean. Each port flop more
