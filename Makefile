@@ -153,11 +153,14 @@ picture-route: $(RESULTS)/6_final.gds
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
 # Every stage from a clean build to GDS, release 1.0 and the release 1.1 ECO
-# on it, both whole sign-offs and our own checks. The checks run even when a
-# sign-off fails, and any failure fails the target.
+# on it, then the 1 GHz grade, each with its whole sign-off and our own
+# checks. The checks run even when a sign-off fails, and any failure fails the
+# target. SIGNOFF_FLAGS (--release) apply to releases 1.0 and 1.1; the grade
+# takes GRADE_SIGNOFF_FLAGS, and its open items stand in signoff/pending.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_SAT_OUT ?= $(BUILD)/signoff_sat
 SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
@@ -169,6 +172,10 @@ signoff:
 	signoff run signoff/cde_engine_sat.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_SAT_OUT) > $(BUILD)/signoff_sat.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_sat.log; \
 	$(MAKE) eco-checks eco-bench || status=1; \
+	$(MAKE) GRADE=1g final || status=1; \
+	signoff run signoff/cde_engine_1g.toml $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff_1g > $(BUILD)/signoff_1g.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_1g.log; \
+	$(MAKE) GRADE=1g check checks margins grade-unit grade-refusal || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -227,28 +234,35 @@ picture: $(RESULTS)/3_place.odb
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
 # Everything that CI runs: sign-off's source checks, the unit benches, the
-# broken RTL copies, the mutant proofs, the random-start run and the release
-# 1.1 patches with their sign-off source checks, beside the layout through
-# placement, its own checks, the reset path check, the equivalence check and
-# sign-off's early checks
+# broken RTL copies, the mutant proofs, the random-start run, the release 1.1
+# and 1 GHz grade patches with their sign-off source checks and the grade's
+# unit and refusal benches, beside the layouts of release 1.0 and of the
+# grade through placement, each with its own checks, the reset path check,
+# the equivalence check and sign-off's early checks
 ci:
 	mkdir -p $(BUILD)
+	$(MAKE) eco-src eco-cases
+	$(MAKE) GRADE=1g grade-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
-	{ $(MAKE) eco-src eco-cases && signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3; } \
-	  > $(BUILD)/signoff_sat_ci.log 2>&1 & eco_checks=$$!; \
+	{ signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3 \
+	  && signoff run signoff/cde_engine_1g.toml --only lock,design,bench --out $(BUILD)/signoff_1g_ci -j 3 \
+	  && $(MAKE) GRADE=1g grade-unit grade-refusal grade-refusal-bad; } \
+	  > $(BUILD)/release_checks_ci.log 2>&1 & release_checks=$$!; \
+	$(MAKE) GRADE=1g place check check-bad reset-paths equiv early > $(BUILD)/grade_layout_ci.log 2>&1 & grade_layout=$$!; \
 	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \
 	wait $$unit_tests; unit=$$?; \
-	wait $$eco_checks; eco=$$?; \
-	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log $(BUILD)/signoff_sat_ci.log; \
-	failed=$$(( (function != 0) + (unit != 0) + (eco != 0) + (layout != 0) )); \
-	echo "ci: $$(( 4 - failed )) passed, $$failed failed"; \
+	wait $$release_checks; release=$$?; \
+	wait $$grade_layout; grade=$$?; \
+	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log $(BUILD)/release_checks_ci.log $(BUILD)/grade_layout_ci.log; \
+	failed=$$(( (function != 0) + (unit != 0) + (release != 0) + (layout != 0) + (grade != 0) )); \
+	echo "ci: $$(( 5 - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv $(BUILD)/eco $(BUILD)/grade
 include checks.mk
 include handoff.mk
 include eco.mk

@@ -9,3 +9,4 @@ export PORT_PATHS_BESIDE_PINS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export BALANCE_CFG_CLOCK = 1
+export PIN_ORDER = $(PROJECT_DIR)/doc/pin_order.rst

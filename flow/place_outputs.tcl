@@ -140,7 +140,7 @@ if {[info exists ::env(PORT_PATHS_BESIDE_PINS)] && $::env(PORT_PATHS_BESIDE_PINS
     if {[llength $others] > 0 && $first ne ""} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $others \
         -location [list [expr {$flop_x / double($units)}] [expr {$flop_y / double($units)}]] \
-        -buffer_name ${name}_side -net_name ${name}_side
+        -buffer_name [regsub -all {\W} $name _]_side -net_name [regsub -all {\W} $name _]_side
       incr isolated
     }
   }
