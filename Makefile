@@ -175,7 +175,7 @@ signoff:
 	$(MAKE) GRADE=1g final || status=1; \
 	signoff run signoff/cde_engine_1g.toml $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff_1g > $(BUILD)/signoff_1g.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_1g.log; \
-	$(MAKE) GRADE=1g check checks margins grade-unit grade-refusal || status=1; \
+	$(MAKE) GRADE=1g check checks margins grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -248,7 +248,7 @@ ci:
 	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
 	{ signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3 \
 	  && signoff run signoff/cde_engine_1g.toml --only lock,design,bench --out $(BUILD)/signoff_1g_ci -j 3 \
-	  && $(MAKE) GRADE=1g grade-unit grade-refusal grade-refusal-bad; } \
+	  && $(MAKE) GRADE=1g grade-unit grade-refusal grade-refusal-bad grade-random-start; } \
 	  > $(BUILD)/release_checks_ci.log 2>&1 & release_checks=$$!; \
 	$(MAKE) GRADE=1g place check check-bad reset-paths equiv early > $(BUILD)/grade_layout_ci.log 2>&1 & grade_layout=$$!; \
 	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
@@ -268,3 +268,4 @@ include handoff.mk
 include eco.mk
 include grade.mk
 include tests/grade/bench.mk
+include tests/mutants/grade.mk

@@ -21,8 +21,11 @@ proofs in README.rst.
        bank 1, which u_response must show
 
 Usage: make_mutant.py NAME RTL_DIR OUT_DIR. Each edit must match exactly once.
+The proof tops are the *.sv files beside this script, or the files listed in
+MUTANT_TOPS, separated by spaces.
 """
 
+import os
 import pathlib
 import shutil
 import sys
@@ -97,7 +100,11 @@ def main():
     number, source, out = sys.argv[1], pathlib.Path(sys.argv[2]), pathlib.Path(sys.argv[3])
     shutil.rmtree(out, ignore_errors=True)
     shutil.copytree(source, out)
-    for top in pathlib.Path(__file__).parent.glob("*.sv"):
+    if os.environ.get("MUTANT_TOPS", "").split():
+        tops = [pathlib.Path(top) for top in os.environ["MUTANT_TOPS"].split()]
+    else:
+        tops = pathlib.Path(__file__).parent.glob("*.sv")
+    for top in tops:
         shutil.copy(top, out / top.name)
     for name, old, new in EDITS[number]:
         edit(out / name, old, new)

@@ -2,10 +2,14 @@
 # Proves one of the sign-off's surviving mutants equal to the RTL at the ports
 # of the unit that holds it, from a common start of zeros under any inputs.
 # Usage: tests/mutants/prove.sh NAME [WORK_DIR], from the repository's root.
+# MUTANT_RTL names another copy of the RTL, and MUTANT_TOPS the proof tops
+# that fit it (all of tests/mutants/*.sv by default).
 # Exit 0: proved equal. Exit 1: a difference, or no answer within the limit.
 set -u
 name=$1
 work=${2:-build/mutants/$name}
+rtl=${MUTANT_RTL:-rtl}
+tops=${MUTANT_TOPS:-$(ls tests/mutants/*.sv | tr '\n' ' ')}
 limit=${PROOF_SECONDS:-1800}
 undefined=${PROOF_X:-zero}
 
@@ -30,14 +34,14 @@ esac
 
 rm -rf "$work"
 mkdir -p "$work"
-python3 tests/mutants/make_mutant.py "$name" rtl "$work/mutant" || exit 1
+MUTANT_TOPS="$tops" python3 tests/mutants/make_mutant.py "$name" "$rtl" "$work/mutant" || exit 1
 
 # The macro model is replaced by the stand-in, and the clock gate cell is
 # taken from its simulation model. The front end writes x where a process or
 # function leaves a value unset, at the same places in both designs, so each x
 # is taken as 0 in both, or as 1 with PROOF_X=one. An undriven net fails.
-gold_files="rtl/models/ICGx1_ASAP7_75t_R.sv rtl/cde_pkg.sv $(ls rtl/*.sv | grep -v cde_pkg.sv | tr '\n' ' ') $(ls tests/mutants/*.sv | tr '\n' ' ')"
-mutant_files="rtl/models/ICGx1_ASAP7_75t_R.sv $work/mutant/cde_pkg.sv $(ls $work/mutant/*.sv | grep -v cde_pkg.sv | tr '\n' ' ')"
+gold_files="$rtl/models/ICGx1_ASAP7_75t_R.sv $rtl/cde_pkg.sv $(ls $rtl/*.sv | grep -v cde_pkg.sv | tr '\n' ' ') $tops"
+mutant_files="$rtl/models/ICGx1_ASAP7_75t_R.sv $work/mutant/cde_pkg.sv $(ls $work/mutant/*.sv | grep -v cde_pkg.sv | tr '\n' ' ')"
 
 unit() {
   cat <<UNIT
