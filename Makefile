@@ -15,6 +15,7 @@ GRADE_SRC := $(BUILD)/grade/src
 ifeq ($(GRADE),1g)
 SIGNOFF_CONFIG ?= signoff/cde_engine_1g.toml
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_10))
+RTL_SOURCES := $(GRADE_SRC)/design.json
 FUNC_SDC := sdc/cde_engine_1g_func.sdc
 FLOW_CONFIG := flow/config_1g.mk
 SYNTH_DIR := $(BUILD)/synth/grade1g
@@ -28,6 +29,7 @@ XCHECK_ARGS := +sat_units
 else ifeq ($(GRADE),)
 SIGNOFF_CONFIG ?= signoff/cde_engine.toml
 RTL_FILES ?= $(RTL_10)
+RTL_SOURCES = $(RTL_FILES)
 FUNC_SDC := sdc/cde_engine_func.sdc
 FLOW_CONFIG := flow/config.mk
 SYNTH_DIR := $(BUILD)/synth/rotators$(ROTATORS)
@@ -74,7 +76,7 @@ $(BUILD)/grade/synth.sdc: sdc/cde_engine_1g_func.sdc sdc/cde_engine_1g_synth_mar
 	cat $^ > $@
 
 synth: $(NETLIST)
-$(NETLIST): $(LIBS_MK) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl
+$(NETLIST): $(LIBS_MK) $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" DONT_USE_CELLS="$(DONT_USE)" \
 	  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \

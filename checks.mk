@@ -162,7 +162,7 @@ margins: $(RESULTS)/6_final.gds
 	    || { grep -E "^(FAIL|margins)" $(CHECKS)/margins/$$name.log; exit 1; }; \
 	  sed -n '/^Margins at/,$$p' $(CHECKS)/margins/$$name.log > $(CHECKS)/margins/$$name.txt; \
 	done
-	grep -h -E "^(Margins at|margins:)" $(CHECKS)/margins/slow.txt $(CHECKS)/margins/fast.txt
+	grep -h -E "^(Margins at|Port flops at|margins:)" $(CHECKS)/margins/slow.txt $(CHECKS)/margins/fast.txt
 
 # Survivors of sign-off's mutant check that no port shows are proved equal to
 # the RTL at the ports of their units, and three broken copies must each show

@@ -13,8 +13,6 @@ $(GRADE_SRC)/design.json: $(ECO_SRC)/cases.stamp $(GRADE_PATCHES) grade/grade_de
 	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
 	python3 grade/grade_design.py $(ECO_SRC)/design.json $@ $(ECO_SRC) $(GRADE_SRC)
 
-$(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_10)): $(GRADE_SRC)/design.json ;
-
 # Unit benches of the units that the grade changes, on its copy of the RTL
 GRADE_UNIT := $(BUILD)/grade/unit
 .PHONY: grade-unit

@@ -372,6 +372,33 @@ foreach clock_name [expr {$placed ? {} : {core_clk cfg_clk}}] {
   }
 }
 
+# Port flops against the mean arrival
+# The port budgets count from the mean clock arrival at the registers, so a
+# port flop's distance from it is spent from the pin budget.
+if {!$placed} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set port_clocks [concat \
+    [get_pins -of_objects [get_cells -of_objects [get_fanout -from [get_ports {in_valid in_start in_sample[*]}] -endpoints_only -flat]] -filter "name == CLK"] \
+    [get_pins -of_objects [get_cells -of_objects [get_fanin -to [get_ports {in_accept out_valid out_start out_sample[*]}] -startpoints_only -flat]] -filter "name == CLK"]]
+  set offsets {}
+  foreach pin $port_clocks {
+    set time [arrival [get_full_name $pin]]
+    if {$time eq ""} {
+      fail "port flop clock pin [get_full_name $pin] has no arrival"
+      continue
+    }
+    lappend offsets [list [expr {$time - $mean}] [get_full_name $pin]]
+  }
+  if {[llength $offsets] == 0} {
+    fail "no port flops found"
+  } else {
+    set offsets [lsort -real -index 0 $offsets]
+    puts ""
+    puts [format "Port flops at the %s corner: %d, from %+.1f ps (%s) to %+.1f ps (%s) against the mean arrival of %.1f ps" \
+      $corner [llength $offsets] [lindex $offsets 0 0] [lindex $offsets 0 1] [lindex $offsets end 0] [lindex $offsets end 1] $mean]
+  }
+}
+
 # Slack of the worst paths without derates, last, since the derates stay off
 unset_timing_derate
 set plain {}
