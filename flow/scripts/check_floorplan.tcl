@@ -299,7 +299,7 @@ if {$slvt > 0} {
 # Scan chains: each scan_in[i] through SI and QN to scan_out[i]
 
 # The next SI, lockup latch or scan port behind a net, through the buffers
-# and inverters that repair may have put on it
+# and inverters (clock inverters too) that repair may have put on it
 proc chain_successor {net port_name} {
   set nets [list $net]
   set seen {}
@@ -326,7 +326,7 @@ proc chain_successor {net port_name} {
         return [list flop $inst]
       } elseif {$pin eq "D" && [string match DLL* $master]} {
         return [list latch $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]
