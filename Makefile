@@ -26,6 +26,7 @@ SYNTH_SDC := $(BUILD)/grade/synth.sdc
 SYNTH_EFFORT := high
 SIGNOFF_OUT := $(BUILD)/signoff_1g
 XCHECK_ARGS := +sat_units
+ECO_CONSTANT_NET_SLEW := 1
 else ifeq ($(GRADE),)
 SIGNOFF_CONFIG ?= signoff/cde_engine.toml
 RTL_FILES ?= $(RTL_10)
@@ -121,7 +122,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	  || (tail -30 $(CHECK_DIR)/report_route.log; exit 1)
 
 # Hold ECO on the routed database: ends under the margin get delay cells, and
-# only the nets that changed are routed again
+# only the nets that changed are routed again. The grade first repairs the
+# slew of the scan_en and scan_mode trees.
 ECO_HOLD_MARGIN ?= 10
 CLOCK_PAIR_SKEW := $(shell sed -n 's/^export CLOCK_PAIR_SKEW = //p' flow/config.mk)
 ECO_ROUNDS ?= 3
@@ -129,9 +131,10 @@ eco: $(RESULTS)/5_eco.odb
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl
 	mkdir -p $(CHECK_DIR) $(LOGS)
 	$(REPORT) REPORTS=$(abspath $(CHECK_DIR)) DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_PAIR_SKEW=$(CLOCK_PAIR_SKEW) $(LAYOUT_BATCH) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
+	  ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_PAIR_SKEW=$(CLOCK_PAIR_SKEW) ECO_CONSTANT_NET_SLEW=$(ECO_CONSTANT_NET_SLEW) \
+	  $(LAYOUT_BATCH) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
-	grep -E "^(Routed|ECO round|After round)" $(LOGS)/5_4_eco.log
+	grep -E "^(Routed|ECO round|After round|ECO slew round|After the slew round)" $(LOGS)/5_4_eco.log
 	$(REPORT) STAGE=5_eco $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_eco.log 2>&1 \
 	  || (tail -30 $(CHECK_DIR)/report_eco.log; exit 1)
 

@@ -58,6 +58,49 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_slack "Routed"
 report_checks -path_delay min -group_path_count 20 -format end -digits 1
 
+# Nets whose pins changed or whose cells moved since the shapes in before
+# lose their wires and are routed again, and fill goes back in the gaps.
+proc route_again {block before label cells drc_report} {
+  set after [net_shapes $block]
+  set touched 0
+  dict for {name pins} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $pins} {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "$label: [expr {[cell_count $block] - $cells}] cells added, $touched routed nets opened"
+  global_route -end_incremental
+
+  detailed_route -output_drc $drc_report -verbose 1
+  filler_placement {FILLER* DECAP*}
+  global_connect
+  check_placement
+}
+
+# Slew of the test-mode trees
+# With ECO_CONSTANT_NET_SLEW, the scan_en and scan_mode trees are repaired
+# for slew and load with their case analysis lifted. Repair leaves nets that
+# case analysis holds alone, but sign-off limits their slew in both modes.
+if {[info exists ::env(ECO_CONSTANT_NET_SLEW)] && $::env(ECO_CONSTANT_NET_SLEW) eq "1"} {
+  set before [net_shapes $block]
+  set cells [cell_count $block]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  check_placement
+  route_again $block $before "ECO slew round" $cells $::env(REPORTS)/5_eco_drc_slew.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  extract_parasitics -for_timing -ext_model_file $rules
+  report_slack "After the slew round"
+}
+
 # Each round pads the ends under the margin, then routes again only the nets
 # whose pins changed or whose cells moved.
 set round 0
@@ -72,24 +115,7 @@ while {[worst_slack -min] < $hold_margin && $round < $::env(ECO_ROUNDS)} {
   detailed_placement
   check_placement
 
-  set after [net_shapes $block]
-  set touched 0
-  dict for {name pins} $before {
-    if {![dict exists $after $name] || [dict get $after $name] ne $pins} {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
-      }
-    }
-  }
-  puts "ECO round $round: [expr {[cell_count $block] - $cells}] cells added, $touched routed nets opened"
-  global_route -end_incremental
-
-  detailed_route -output_drc $::env(REPORTS)/5_eco_drc_$round.rpt -verbose 1
-  filler_placement {FILLER* DECAP*}
-  global_connect
-  check_placement
+  route_again $block $before "ECO round $round" $cells $::env(REPORTS)/5_eco_drc_$round.rpt
 
   extract_parasitics -for_timing -ext_model_file $rules
   report_slack "After round $round"
