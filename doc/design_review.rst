@@ -269,3 +269,43 @@ new run failing on broken copies of the patched RTL.
      - Every bench run's register check on the patched RTL, and on the ECO
        netlist in sign-off's gate-level runs; ``make eco-checks`` reads ID
        0x0CDE0110 on the ECO netlist after reset.
+   * - S-1
+     - The 1 GHz grade kept the 1.0 outline, which 1.0 sized to exactly 53%
+       start. 2,000 to 3,500 more flops would start it at 56% to 58%.
+     - high
+     - The grade's outline is sized again at 53% start from its own netlist
+       with scan flops, within 1.1 to 1.4, with the 1.0 pin edges and order
+       and the macro row. Every column and the south band are sized by their
+       units' cells. The die area joins the grade's limits at its RTL freeze.
+     - ``make GRADE=1g check`` (the floorplan check on the grade's placed
+       design: 52.70% start, each region, pin sides, macro row, layers,
+       chains) and ``make GRADE=1g check-bad``; sign-off's frozen check on
+       ports and pin order against the 1.0 final layout
+       (``signoff/cde_engine_1g.toml``).
+   * - S-2
+     - At 1,000 ps the in_accept output has 200 ps, which cannot also hold a
+       clock insertion of some 120 ps from the south-edge clock pin.
+     - rejected in part
+     - The port budgets count from the mean clock arrival, as in 1.0, so the
+       insertion is not in the 200 ps. What is left is the port flops'
+       distance from the mean, kept within about 20 ps.
+     - Sign-off's port budgets (slack) and its clocks check at every corner;
+       the port flops against the mean arrival in ``make GRADE=1g margins``
+       (``runs/grade_1g.rst``).
+   * - S-3
+     - Delaying every side signal by the cut moves operands that enter a
+       product ahead of the cut one cycle too far, and a busy delayed by the
+       added latency would accept an in_start 8 cycles after the first and
+       give OKAY to a SCALE write in that window.
+     - medium
+     - Operands that enter ahead of a cut (coefficient and twiddle indices,
+       the response read address) do not move; markers, valid bits and
+       saturation flags move with the product. Busy still rises at
+       acceptance.
+     - The locked bench's runs on the grade's RTL, bit-exact at overlaps 256,
+       1,024 and 2,048 (``test=overlap256``, ``test=workload``,
+       ``test=overlap2048``), in sign-off's bench check; ``make
+       grade-refusal`` (in_starts at +1 to +1,000 cycles and SCALE, OVERLAP,
+       SHIFT and RESPONSE writes early in the first block's flight, on the
+       grade's and release 1.1's RTL) and ``make grade-refusal-bad`` (busy
+       seen 8 cycles late, SCALE writable while busy).
