@@ -36,3 +36,13 @@ eco_sat_flag_buffers,e427259,1,SAT_UNITS ECO,31.0,0.0,11.8,0,,,76672,eco_sat_uni
 signoff_sat_flag_buffers,e427259,1,sign-off,40.6,0.0,11.7,0,0,12034,76672,eco_sat_units.rst
 eco_sat_final,e427259,1,SAT_UNITS ECO,31.0,0.0,7.8,0,,,76673,eco_sat_units.rst
 release_1_1_clean,e427259,1,sign-off,40.6,0.0,7.5,0,0,12034,76673,release_1_1.rst
+grade_release11_place,67bd286,1,placement at 1 GHz,-158.7,-1063.9,-6.8,,,,,grade_1g.rst
+grade_cut1_place,cut 1,1,placement at 1 GHz,-204.5,,,,,,,grade_1g.rst
+grade_cut1_high_place,cut 1,1,placement at 1 GHz,-23.7,,,,,,,grade_1g.rst
+grade_cut1_margin_place,cut 1,1,placement at 1 GHz,-12.8,,,,,,,grade_1g.rst
+grade_cut2_margin_place,22f80d9,1,placement at 1 GHz,-6.5,-6.5,,,,,83327,grade_1g.rst
+grade_cut2_high_margin_place,22f80d9,1,placement at 1 GHz,9.6,0.0,-6.7,,,,79060,grade_1g.rst
+grade_pass1_route,22f80d9,1,detailed route,-1.8,-2.9,0.8,0,0,,86448,grade_1g.rst
+grade_pass1_signoff,22f80d9,1,sign-off,8.9,,-14.9,0,0,13704,,grade_1g.rst
+grade_pass2_route,a1f2ad8,1,detailed route,2.1,0.0,-4.9,0,0,,85495,grade_1g.rst
+grade_pass2_signoff,a1f2ad8,1,sign-off,2.5,0.0,1.7,0,0,13587,,grade_1g.rst
