@@ -261,6 +261,51 @@ parasitics, in the release 1.1 run), so the 35 ps asked of the chip above
 still holds. The new register is described in
 ``doc/interface.rst``; firmware tells the releases apart by ID.
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade (release 1.2, in progress) is a new layout with the same
+ports, pin edges and pin order, so a chip changes only the footprint and the
+clock rate. It has no hand-off views yet; these figures are from its
+sign-off run recorded in ``runs/grade_1g.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.0 and 1.1
+     - 1 GHz grade
+   * - core_clk, cfg_clk
+     - 850 MHz, 425 MHz
+     - 1,000 MHz, 500 MHz
+   * - latency L
+     - 16,489 cycles
+     - 16,504 cycles
+   * - die
+     - 277.40 x 201.96 um
+     - 285.444 x 207.36 um
+   * - core_clk mean arrival at the registers, SS
+     - about 360 ps
+     - 341.0 ps
+   * - cfg_clk mean arrival at the registers, SS
+     - about 105 ps
+     - within 15 ps of core_clk's, by design
+   * - power at the workload, TT
+     - 86.8 mW
+     - 106.4 mW
+   * - static IR drop in the block
+     - 1.19% and 1.32%
+     - 1.53% and 1.66%
+
+In the grade the cfg_clk tree is delayed at its pin to the mean arrival of
+core_clk's, so the crossing paths carry no hold buffers for the difference
+between the two trees. The chip still delivers the two pins together, within
+35 ps either way: on the grade's layout the crossing paths hold while cfg_clk
+reaches its pin up to 69.4 ps later or 71.3 ps earlier than core_clk (``make
+GRADE=1g clock-pair`` on sign-off's parasitics). The bumps are taken as for
+release 1.0, six sites about the die's centre, and the power counts each SRAM
+twice as above.
+
 Known limits
 ------------
 
