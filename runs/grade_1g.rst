@@ -125,6 +125,17 @@ component's adders they met the clock at placement. C2 is the grade's
 setting: 72,958 cells, 79,060 placed instances with 4,560 taps, and a core of
 283.28 x 205.20 um at 52.70%.
 
+RTL freeze
+----------
+
+The layouts below called for no further change to the RTL, so the grade's
+RTL is frozen at commit 9f0ded6, with ``grade/product_stages.patch`` as it
+stands since commit 22f80d9. The outline is frozen with it in
+``flow/config_1g.mk``: core 283.284 x 205.20 um, die 285.444 x 207.36 um,
+59,190 um2, aspect 1.377. The locked bench's latency figure on the frozen RTL
+is 16,504 cycles in every run, the figure of the specification's latency
+table, and ``make grade-refusal`` requires exactly that latency.
+
 First full pass
 ---------------
 
