@@ -615,8 +615,8 @@ response read address with its two cycles of lead) is registered alongside
 the sample as before and does not move. Each unit aligns itself to the first
 marker it receives, so no constant elsewhere holds a unit's latency. Busy rises
 when a block is accepted and falls six frames after the last accepted
-block, as in 1.0. The last output sample of a block leaves L + 4,096 cycles
-after its in_start, 20,600 cycles in the grade, so busy still has 3,976 cycles
+block, as in 1.0. The last output sample of a block leaves L + 4,095 cycles
+after its in_start, 20,599 cycles in the grade, so busy still has 3,977 cycles
 to spare, and a second in_start or a SCALE write early in a block's flight is
 refused as before.
 
