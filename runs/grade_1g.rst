@@ -266,10 +266,31 @@ class at SS (+3.0 ps), and the worst unit class is u_ifft_row at +24.4 ps
 (median +101.7 ps, 723 ps of cells on 15 logic cells), then u_response
 (+25.3 ps), u_fft_row (+29.1 ps) and the twiddles (+29.8 and +33.3 ps).
 
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ec4d8c0,
+with an empty HOME, took 7,904 s and ended with exit 0. It rebuilt release
+1.0, whose DEF and netlist matched the 1.0 release notes, and release 1.1,
+whose final DEF has the SHA-256 of the 1.1 release notes, then the grade,
+whose synthesized netlist and final DEF came out byte-identical to those of
+the working build signed off above.
+
+.. code-block:: text
+
+   SIGNOFF PASS cde_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cde_engine_sat: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cde_engine_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's sign-off there also passed its record check against
+``runs/signoff.csv``. Its own checks passed with the figures above, as did
+the unit benches of the cut units, the refusal bench on the grade's and
+release 1.1's RTL, the mutant proofs (survivors 3, 90, 91 and 98 proved, the
+broken copies caught at frames 25, 41 and 8) and the random-start run (24 of
+24 seeds, mutant 101 caught at seeds 12 and 24).
+
 What was not run
 ----------------
 
 Hand-off views of the grade were not written, and no release notes exist for
-it. The mutant proofs and the random-start run on the grade's RTL ran once
-by hand (``make grade-mutant-proofs``, ``make grade-random-start``), outside
-the sign-off. DRC ran on sign-off's sampled windows.
+it. DRC ran on sign-off's sampled windows.
