@@ -83,3 +83,8 @@ max = 17499
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# the outline frozen at the grade's RTL freeze: die 285.444 x 207.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 59190
