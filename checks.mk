@@ -9,7 +9,7 @@ CELL_LEFS = $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_2
 LATER_DBS = $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)
 MODEL_DEFAULTS = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import cde_model as m; print("+scale=%06X +shift=%X" % (m.SCALE_DEFAULT, m.SHIFT_DEFAULT))')
 
-.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary clock-pair margins margins-placed unit mutant-proofs random-start
+.PHONY: checks checks-bad scan-sim xcheck reset-paths review-bad vt-mix clock-report place-summary clock-pair margins margins-placed timing-sessions unit mutant-proofs random-start
 
 # Model self-checks and the unit benches
 unit:
@@ -163,6 +163,23 @@ margins: $(RESULTS)/6_final.gds
 	  sed -n '/^Margins at/,$$p' $(CHECKS)/margins/$$name.log > $(CHECKS)/margins/$$name.txt; \
 	done
 	grep -h -E "^(Margins at|Port flops at|margins:)" $(CHECKS)/margins/slow.txt $(CHECKS)/margins/fast.txt
+
+# The final layout's worst slacks in timing sessions set up as the flow's
+# and as sign-off's, on the flow's extraction and on sign-off's SPEF, with
+# the wires read before or after the constraints (runs/flow_timing_1g.rst)
+timing-sessions: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)/sessions
+	for session in "slow fast:extract:after" "slow fast:extract:before" "slow fast:spef:before" \
+	  "slow:extract:before" "fast:extract:before" "slow:spef:before" "fast:spef:before"; do \
+	  corners=$${session%%:*}; rest=$${session#*:}; wires=$${rest%%:*}; order=$${rest#*:}; \
+	  label=$$(echo "$$corners-$$wires-$$order" | tr ' ' '+'); \
+	  CORNERS="$$corners" WIRES=$$wires ORDER=$$order CHECK_DB=$(RESULTS)/6_final.odb SDC=$(FUNC_SDC) \
+	    SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	    LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	    $(LAYOUT_BATCH) flow/scripts/timing_sessions.tcl > $(CHECKS)/sessions/$$label.log 2>&1 \
+	    || { tail -5 $(CHECKS)/sessions/$$label.log; exit 1; }; \
+	  grep "^session " $(CHECKS)/sessions/$$label.log || { echo "timing-sessions: no result in $$label.log"; exit 1; }; \
+	done | tee $(CHECKS)/sessions/summary.txt
 
 # Survivors of sign-off's mutant check that no port shows are proved equal to
 # the RTL at the ports of their units, and three broken copies must each show

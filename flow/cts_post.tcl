@@ -103,7 +103,16 @@ while {[gets $saved line] >= 0} {
 close $saved
 
 # Port delays now count from the mean arrival at the registers.
+# With PARASITICS_BEFORE_SDC, the wires are estimated before the constraints
+# are read, since the reference pin of each port delay is picked from the
+# clock arrivals at that moment, and without wires it is the wrong one.
+proc parasitics_before_sdc {} {
+  if {[info exists ::env(PARASITICS_BEFORE_SDC)] && $::env(PARASITICS_BEFORE_SDC)} {
+    estimate_parasitics -placement
+  }
+}
 set ::clock_tree_built 1
+parasitics_before_sdc
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
@@ -239,6 +248,7 @@ foreach pin $port_pins {
   }
 }
 if {$moved > 0} {
+  parasitics_before_sdc
   read_sdc $::env(PROJECT_SDC)
   estimate_parasitics -placement
 }

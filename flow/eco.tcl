@@ -9,6 +9,16 @@ foreach lib [concat $::env(LIBS_FF) $::env(LIBS_MACRO)] {
 }
 read_db $::env(RESULTS)/5_route.odb
 set ::clock_tree_built 1
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# With PARASITICS_BEFORE_SDC, the wires are extracted before the constraints
+# are read, so that each port delay's reference pin is picked from the
+# extracted clock arrivals, as sign-off picks it, and again after them for
+# the loads that they set.
+if {$::env(PARASITICS_BEFORE_SDC) eq "1"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $rules
+}
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE)
@@ -19,8 +29,15 @@ set_clock_uncertainty -hold $pair_hold -from [get_clocks core_clk] -to [get_cloc
 set_clock_uncertainty -hold $pair_hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 set block [ord::get_db_block]
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_args {}
+if {$::env(SETUP_SLACK_MARGIN) ne ""} {
+  set hold_args [list -setup_margin $::env(SETUP_SLACK_MARGIN)]
+}
+set port_paths_lvt [expr {$::env(INPUT_PORT_FLOP_CELL) ne ""}]
+if {$port_paths_lvt} {
+  source [file join [file dirname [info script]] port_paths.tcl]
+}
 
 # Every net's pins and the places of their cells, to find the nets that a round touched
 proc net_shapes {block} {
@@ -111,7 +128,10 @@ while {[worst_slack -min] < $hold_margin && $round < $::env(ECO_ROUNDS)} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_args
+  if {$port_paths_lvt} {
+    puts "ECO round $round: [input_port_buffers_lvt $block] buffers on the input port paths to low Vt"
+  }
   detailed_placement
   check_placement
 

@@ -23,6 +23,22 @@ if {$::env(STAGE) ne "3_place"} {
   set ::clock_tree_built 1
 }
 
+# Wires before the constraints
+# With PARASITICS_BEFORE_SDC, stages after the tree get their wires first, so
+# that the port delays' reference pins are picked from clock arrivals with
+# wires, as sign-off picks them.
+proc stage_parasitics {} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if {[regexp {^[56]_} $::env(STAGE)]} {
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$::env(STAGE) ne "3_place" && [info exists ::env(PARASITICS_BEFORE_SDC)] && $::env(PARASITICS_BEFORE_SDC) eq "1"} {
+  stage_parasitics
+}
+
 # Constraints: any warning while reading them, such as a name that matches
 # nothing, fails the run. STA-1122 is left out: after the tree, reading the
 # constraints times the design, and the kit's fast view of XOR2 and XNOR2
@@ -36,14 +52,9 @@ foreach line [split $sdc_messages "\n"] {
     fail "constraints: $line"
   }
 }
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Routed stages are timed on their extracted wires. Without -for_timing the
 # extraction reaches the timer only through a SPEF, and timing would see no wires.
-if {[regexp {^[56]_} $::env(STAGE)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+stage_parasitics
 
 # Unconstrained endpoints and clocks
 set findings [with_output_to_variable report {
