@@ -56,7 +56,8 @@ CHECK_DIR := $(BUILD)/check/$(FLOW_VARIANT)
 # flops and the half-size cells that the platform keeps out for congestion
 DONT_USE := *_SL *_ASAP7_75t_SL DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*
 
-REPORT = RESULTS=$(RESULTS) SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)"
+REPORT = RESULTS=$(RESULTS) SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+  PARASITICS_BEFORE_SDC=$(call FLOW_SETTING,PARASITICS_BEFORE_SDC)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -115,7 +116,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
 
 # Global and detailed routing
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route_pre.tcl flow/port_paths.tcl
 	$(ORFS) do-route
 	mkdir -p $(CHECK_DIR)
 	$(REPORT) STAGE=5_route $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_route.log 2>&1 \
@@ -126,13 +127,17 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 # slew of the scan_en and scan_mode trees.
 ECO_HOLD_MARGIN ?= 10
 CLOCK_PAIR_SKEW := $(shell sed -n 's/^export CLOCK_PAIR_SKEW = //p' flow/config.mk)
+FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG))
+TIMING_SETTINGS = PARASITICS_BEFORE_SDC=$(call FLOW_SETTING,PARASITICS_BEFORE_SDC) \
+  SETUP_SLACK_MARGIN=$(call FLOW_SETTING,SETUP_SLACK_MARGIN) \
+  INPUT_PORT_FLOP_CELL=$(call FLOW_SETTING,INPUT_PORT_FLOP_CELL)
 ECO_ROUNDS ?= 3
 eco: $(RESULTS)/5_eco.odb
-$(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/port_paths.tcl
 	mkdir -p $(CHECK_DIR) $(LOGS)
 	$(REPORT) REPORTS=$(abspath $(CHECK_DIR)) DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_PAIR_SKEW=$(CLOCK_PAIR_SKEW) ECO_CONSTANT_NET_SLEW=$(ECO_CONSTANT_NET_SLEW) \
-	  $(LAYOUT_BATCH) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
+	  $(TIMING_SETTINGS) $(LAYOUT_BATCH) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
 	grep -E "^(Routed|ECO round|After round|ECO slew round|After the slew round)" $(LOGS)/5_4_eco.log
 	$(REPORT) STAGE=5_eco $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_eco.log 2>&1 \
@@ -158,14 +163,15 @@ picture-route: $(RESULTS)/6_final.gds
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
 # Every stage from a clean build to GDS, release 1.0 and the release 1.1 ECO
-# on it, then the 1 GHz grade, each with its whole sign-off and our own
-# checks. The checks run even when a sign-off fails, and any failure fails the
-# target. SIGNOFF_FLAGS (--release) apply to releases 1.0 and 1.1; the grade
-# takes GRADE_SIGNOFF_FLAGS, and its open items stand in signoff/pending.
+# on it, then release 1.2, the 1 GHz grade, each with its whole sign-off and
+# our own checks, and last the hand-off views of release 1.0 and of the grade,
+# whose abstract is compared with release 1.0's. The checks run even when a
+# sign-off fails, and any failure fails the target. SIGNOFF_FLAGS (--release)
+# apply to every release.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_SAT_OUT ?= $(BUILD)/signoff_sat
 SIGNOFF_FLAGS ?=
-GRADE_SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
@@ -180,7 +186,9 @@ signoff:
 	$(MAKE) GRADE=1g final || status=1; \
 	signoff run signoff/cde_engine_1g.toml $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff_1g > $(BUILD)/signoff_1g.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_1g.log; \
-	$(MAKE) GRADE=1g check checks margins grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
+	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
