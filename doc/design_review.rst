@@ -309,3 +309,29 @@ new run failing on broken copies of the patched RTL.
        SHIFT and RESPONSE writes early in the first block's flight, on the
        grade's and release 1.1's RTL) and ``make grade-refusal-bad`` (busy
        seen 8 cycles late, SCALE writable while busy).
+   * - S-4
+     - On the grade's third layout the flow's routed timing read hold at FF
+       as -5.0 ps where sign-off read +1.7 ps, so the hold ECO repaired
+       against figures that sign-off does not share.
+     - medium
+     - The flow read its constraints before its wires, and the port delays'
+       reference pin was picked on unwired clock arrivals. The grade's ECO,
+       stage reports and post-tree repair now read the wires first. The
+       flow's session reads within 0.9 ps of sign-off's on the fourth
+       layout; the causes of what is left are recorded.
+     - ``make GRADE=1g timing-sessions`` (the final layout in the flow's
+       session and in one corner a session, on the flow's extraction and
+       on sign-off's SPEF), against sign-off's slack check
+       (``runs/flow_timing_1g.rst``).
+   * - S-5
+     - The grade's worst setup (+2.5 ps at SS) and worst hold (+1.7 ps at
+       FF) were both west input ports into their port flops, which left the
+       chip no room on either side.
+     - medium
+     - SDFHx4 LVT port flops and LVT buffers on those paths, chosen before
+       detailed routing and kept by the ECO, and a 9 ps setup margin in
+       every repair. Sign-off reads +17.4 ps of setup and +7.9 ps of hold
+       there, with the budgets and uncertainties unchanged.
+     - Sign-off's slack check at every corner; ``make GRADE=1g margins``
+       (every class before and after, the port flops against the mean)
+       (``runs/flow_timing_1g.rst``).

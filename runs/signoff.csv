@@ -17,20 +17,20 @@ cde_engine,timed_endpoints,67559
 cde_engine,wire_length_um,355022
 cde_engine_1g,bench_block_cycles,4096
 cde_engine_1g,bench_latency_cycles,16504
-cde_engine_1g,cell_area_um2,13586.8
+cde_engine_1g,cell_area_um2,13582.9
 cde_engine_1g,core_area_um2,58129.9
 cde_engine_1g,die_area_um2,59189.7
 cde_engine_1g,excepted_endpoints,14
 cde_engine_1g,exceptions,10
-cde_engine_1g,hold_slack_ns,0.001737
+cde_engine_1g,hold_slack_ns,0.00792
 cde_engine_1g,latency_spread_cycles,0
 cde_engine_1g,max_delays_ns,3
 cde_engine_1g,period_ns,1
-cde_engine_1g,power_mw,106.355
-cde_engine_1g,setup_slack_ns,0.002541
+cde_engine_1g,power_mw,106.408
+cde_engine_1g,setup_slack_ns,0.017388
 cde_engine_1g,synth_cells,72958
 cde_engine_1g,timed_endpoints,77273
-cde_engine_1g,wire_length_um,395201
+cde_engine_1g,wire_length_um,395283
 cde_engine_sat,bench_block_cycles,4096
 cde_engine_sat,bench_latency_cycles,16489
 cde_engine_sat,cell_area_um2,12034.1
