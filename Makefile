@@ -164,8 +164,8 @@ picture-route: $(RESULTS)/6_final.gds
 
 # Every stage from a clean build to GDS, release 1.0 and the release 1.1 ECO
 # on it, then release 1.2, the 1 GHz grade, each with its whole sign-off and
-# our own checks, and last the hand-off views of release 1.0 and of the grade,
-# whose abstract is compared with release 1.0's. The checks run even when a
+# our own checks, and last the hand-off views of every release, whose files
+# must match the SHA-256 tables of the release notes. The checks run even when a
 # sign-off fails, and any failure fails the target. SIGNOFF_FLAGS (--release)
 # apply to every release.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
@@ -188,7 +188,9 @@ signoff:
 	tail -40 $(BUILD)/signoff_1g.log; \
 	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) eco-handoff || status=1; \
 	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
+	$(MAKE) release-sums release-sums-bad || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design

@@ -46,6 +46,60 @@ def def_pin(text):
     return replace_once(text, r"(- in_valid \+ NET in_valid[^;]*?\+ PLACED \( )(\d+) (\d+) \)", move, "def_pin")
 
 
+def lef_rect(text, pin, kind):
+    """The one RECT line of a pin of the LEF, as a match."""
+    found = re.search(rf"(PIN {re.escape(pin)}\n(?:.*\n)*?\s*RECT\s+)([-\d. ]+?)\s*;", text)
+    if found is None:
+        sys.exit(f"make_bad: {kind}: no RECT of pin {pin}")
+    return found
+
+
+def lef_swap(text):
+    """in_start and in_valid swapped, which turns the order of the west edge."""
+    start = lef_rect(text, "in_start", "lef_swap")
+    valid = lef_rect(text, "in_valid", "lef_swap")
+    swapped = {start.span(2): valid.group(2), valid.span(2): start.group(2)}
+    for (begin, end), rect in sorted(swapped.items(), reverse=True):
+        text = text[:begin] + rect + text[end:]
+    return text
+
+
+def lef_edge(text):
+    """in_valid mirrored from the west edge to the east edge."""
+    width = float(re.search(r"^\s*SIZE\s+([\d.]+) BY ", text, re.M).group(1))
+    valid = lef_rect(text, "in_valid", "lef_edge")
+    x0, y0, x1, y1 = (float(value) for value in valid.group(2).split())
+    if x0 > 0:
+        sys.exit("make_bad: lef_edge: in_valid is not on the west edge")
+    rect = f"{width - x1:.3f} {y0:g} {width - x0:.3f} {y1:g}"
+    return text[:valid.start(2)] + rect + text[valid.end(2):]
+
+
+def def_placement(text, pin, kind):
+    found = re.search(rf"(- {re.escape(pin)} \+ NET {re.escape(pin)}[^;]*?\+ PLACED \( )(\d+) (\d+)( \))", text)
+    if found is None:
+        sys.exit(f"make_bad: {kind}: no placement of pin {pin}")
+    return found
+
+
+def def_order(text):
+    """in_start and in_valid swapped in the DEF, which turns the order of the west edge."""
+    start = def_placement(text, "in_start", "def_order")
+    valid = def_placement(text, "in_valid", "def_order")
+    places = {(start.start(2), start.end(3)): f"{valid.group(2)} {valid.group(3)}",
+              (valid.start(2), valid.end(3)): f"{start.group(2)} {start.group(3)}"}
+    for (begin, end), place in sorted(places.items(), reverse=True):
+        text = text[:begin] + place + text[end:]
+    return text
+
+
+def def_edge(text):
+    """in_valid mirrored from the west edge to the east edge in the DEF."""
+    right = int(re.search(r"^\s*DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*(-?\d+)", text, re.M).group(1))
+    valid = def_placement(text, "in_valid", "def_edge")
+    return text[:valid.start(2)] + str(right - int(valid.group(2))) + text[valid.end(2):]
+
+
 def liberty_clock(text):
     """cfg_clk named cfg_clock in the model."""
     changed = text.replace('pin("cfg_clk")', 'pin("cfg_clock")').replace('related_pin : "cfg_clk"', 'related_pin : "cfg_clock"')
@@ -79,9 +133,14 @@ def netlist_function(text):
     return replace_once(text, r"^(\s*)AND2x2_ASAP7_75t_R ", r"\g<1>OR2x2_ASAP7_75t_R ", "netlist_function")
 
 
+def netlist_regs(text):
+    """One AND gate of the AXI slave (u_regs) turned into an OR gate with the same pins."""
+    return replace_once(text, r"^(\s*)AND2x2_ASAP7_75t_R (\\u_regs\.)", r"\g<1>OR2x2_ASAP7_75t_R \g<2>", "netlist_regs")
+
+
 TEXT_KINDS = {function.__name__: function for function in
-              (lef_size, lef_pin, lef_supply, lef_obstruction, def_pin, liberty_clock, sdc_case, vt_table,
-               netlist_slvt, netlist_function)}
+              (lef_size, lef_pin, lef_supply, lef_obstruction, lef_swap, lef_edge, def_pin, def_order, def_edge,
+               liberty_clock, sdc_case, vt_table, netlist_slvt, netlist_function, netlist_regs)}
 
 
 def gds(kind, source, target):
