@@ -264,10 +264,12 @@ still holds. The new register is described in
 The 1 GHz grade
 ---------------
 
-The 1 GHz grade (release 1.2, in progress) is a new layout with the same
-ports, pin edges and pin order, so a chip changes only the footprint and the
-clock rate. It has no hand-off views yet; these figures are from its
-sign-off run recorded in ``runs/grade_1g.rst``.
+Release 1.2, the 1 GHz grade, is a new layout with the ports, pin edges and
+pin order of release 1.0 and the function of release 1.1
+(``doc/release_1_2.rst``). ``make GRADE=1g handoff`` writes its views into
+``build/handoff_1g/`` with the scripts and checks above. The figures below
+come from the grade's sign-off and own checks in the release 1.2 run
+(``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -282,29 +284,62 @@ sign-off run recorded in ``runs/grade_1g.rst``.
      - 16,489 cycles
      - 16,504 cycles
    * - die
-     - 277.40 x 201.96 um
-     - 285.444 x 207.36 um
+     - 277.40 x 201.96 um (56,023 um2)
+     - 285.444 x 207.36 um (59,190 um2)
    * - core_clk mean arrival at the registers, SS
      - about 360 ps
-     - 341.0 ps
+     - 341.6 ps
    * - cfg_clk mean arrival at the registers, SS
      - about 105 ps
      - within 15 ps of core_clk's, by design
+   * - skew the crossing paths hold with
+     - cfg_clk 91.6 ps later or 75.6 ps earlier (1.0)
+     - cfg_clk 71.4 ps later or 67.2 ps earlier
    * - power at the workload, TT
      - 86.8 mW
      - 106.4 mW
    * - static IR drop in the block
      - 1.19% and 1.32%
-     - 1.53% and 1.66%
+     - 1.52% and 1.67%
 
-In the grade the cfg_clk tree is delayed at its pin to the mean arrival of
-core_clk's, so the crossing paths carry no hold buffers for the difference
-between the two trees. The chip still delivers the two pins together, within
-35 ps either way: on the grade's layout the crossing paths hold while cfg_clk
-reaches its pin up to 69.4 ps later or 71.3 ps earlier than core_clk (``make
-GRADE=1g clock-pair`` on sign-off's parasitics). The bumps are taken as for
-release 1.0, six sites about the die's centre, and the power counts each SRAM
-twice as above.
+The chip changes its slot, its clocks and its latency. The slot is 8.046 um
+wider and 5.40 um taller, and every pin keeps its edge, order and layer but
+moves along its edge, by a median of 10.5 um and at most 119.4 um
+(``doc/release_1_2.rst`` and the grade's pin table). The chip's divider must
+deliver cfg_clk with its rising edges on every other core_clk edge, within
+35 ps either way at the pins as before. In the grade the cfg_clk tree is
+delayed at its pin to core_clk's mean arrival, so the crossing paths carry no
+hold buffers for the difference between the two trees, and they hold while
+cfg_clk reaches its pin up to 71.4 ps later or 67.2 ps earlier than core_clk
+(``make GRADE=1g clock-pair`` on sign-off's parasitics). Blocks leave 15
+cycles later, so a receiver that aligns the 256 engines' outputs by the
+latency must use 16,504. As in release 1.1, writes to OVERLAP, SCALE and
+SHIFT and accesses to RESPONSE get SLVERR while IDLE is 0, and firmware must
+wait for IDLE before it reconfigures.
+
+The port budgets are those of release 1.0, counted from the mean clock
+arrival, and the chip's side of each port is unchanged: 765 ps at the west
+ports, 530 ps at the east outputs and 1,180 ps at the AXI ports, with a BUFx4
+driver and a 10 fF load. At 1 GHz the west inputs have the least margin
+inside the block, +17.4 ps of setup at SS and +7.9 ps of hold at FF, with LVT
+port flops and buffers (``runs/flow_timing_1g.rst``). The Liberty model of
+the grade, checked as above, asks for 14 to 16 ps more hold than the block
+needs at 56 AXI inputs (s_axi_araddr, s_axi_wdata, s_axi_awaddr,
+s_axi_wstrb) and for 6.0 to 6.3 ps more setup at s_axi_arvalid,
+s_axi_awvalid, s_axi_wvalid and s_axi_bready. Traced on the hand-off netlist,
+the first pass the A2 input of an AO32 gate, to which the model writer's
+timer gives 14 to 15 ps less delay than OpenSTA, and the second reach the AXI
+state register through the A1 input of an OA331 gate, which it gives 5.6 ps
+more. Both cost the chip margin only.
+
+The power at the workload is 106.4 mW at TT, and the SRAMs take 67.0 mW of
+it: their Liberty model's own 20.04 mW at 1 GHz (18.70 mW internal, 1.29 mW
+leakage, 0.05 mW on the read data nets) plus the 4.7 mW per macro that
+sign-off adds, which is the specification's 4 mW scaled to 1 GHz. Each macro
+is therefore counted twice, as in releases 1.0 and 1.1. With the 4.7 mW
+alone the block takes 86.4 mW. The bumps are taken as for release 1.0, six
+sites about the die's centre, and the static drop was computed at the higher
+power.
 
 Known limits
 ------------
