@@ -1,7 +1,8 @@
 Release 1.2
 ===========
 
-Release 1.2 is the 1 GHz grade of the CDE engine, cde_engine_1g. It runs
+Release 1.2, commit 2f20dd6, is the 1 GHz grade of the CDE engine,
+cde_engine_1g. It runs
 core_clk at 1,000 MHz and cfg_clk at 500 MHz with the function and register
 map of release 1.1. Each product of the data path has one more register
 stage, so a block leaves 16,504 cycles after it enters, against 16,489, and
@@ -103,7 +104,7 @@ Targets
        counted twice, ``doc/integration.rst``)
 
 The figures come from the release run's sign-off of cde_engine_1g and its
-``make GRADE=1g checks margins``. How the flow's timing was brought in step
+``make GRADE=1g checks margins`` (commit 2f20dd6, ``runs/release_1_2.rst``). How the flow's timing was brought in step
 with sign-off, and how the west-port margins were widened, is in
 ``runs/flow_timing_1g.rst``.
 
@@ -114,8 +115,10 @@ Views
 ``build/handoff_1g/`` with the scripts of release 1.0 and checks them the
 same way, and ``make GRADE=1g handoff-bad`` shows every check failing on
 broken copies. The grade's pin table and abstract are held to release 1.0's
-pin edges and order with the offsets free, and ``make release-sums`` compares
-the views of every release with the tables of its notes.
+pin edges and order with the offsets free; the abstract is compared with the
+one that ``make handoff`` writes for release 1.0, and that check fails when
+the 1.0 abstract is missing. ``make release-sums`` compares the views of
+every release with the tables of its notes.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +223,15 @@ Nothing is open in the grade's sign-off. What is weak or left out:
 * The rtl check proves 17,508 of 19,052 registers and rests the rest on 64
   random runs. The mutant survivors are those of release 1.0, proved or
   caught as there.
+* Of the grade's 18 broken views, one is caught without a proof: the
+  netlist whose first AND gate is changed (netlist_function) fails the
+  netlist check because the equivalence checker gives no answer, and
+  ``make GRADE=1g handoff-bad`` lists it apart. That gate changes the outputs
+  only after a whole block, which the checker's random runs do not reach. A
+  second broken netlist, with a gate of the AXI slave changed (netlist_regs),
+  is proved different.
+* Only a slow-corner Liberty model is written, as for release 1.0. A chip
+  that checks hold against the block at FF needs the netlist and SPEF.
 * DRC ran on sign-off's sampled windows, and the SRAMs are the kit's
   abstracts with one typical view. The power counts each SRAM twice, as in
   releases 1.0 and 1.1.
