@@ -191,7 +191,7 @@ Registers
 
 All registers are 32 bits wide on the AXI4-Lite slave. Bits not listed read as 0
 and are ignored on write. Release 1.1 adds SAT_UNITS and raises the version in
-ID. Everything else is the same in releases 1.0 and 1.1.
+ID. Everything else is the same in releases 1.0, 1.1 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +204,8 @@ ID. Everything else is the same in releases 1.0 and 1.1.
    * - 0x0000
      - ID
      - RO
-     - 0x0CDE0100 (1.0), 0x0CDE0110 (1.1)
-     - engine identifier and version
+     - 0x0CDE0100 (1.0), 0x0CDE0110 (1.1 to 1.3)
+     - [31:4] engine identifier and version, [3:0] metal revision
    * - 0x0004
      - CTRL
      - RW
@@ -269,6 +269,13 @@ independently: a write to either register never clears the other one, whatever
 its other data bits hold. Firmware tells the releases apart by ID, so it need
 not probe 0x0020. Firmware written for release 1.0 sees only the new ID and
 OKAY instead of SLVERR at 0x0020.
+
+ID[3:0] is the metal revision field of release 1.3 and later. It reads 0 in a
+release built from its RTL, and each fix made in the metal and via layers alone
+raises it by one, so firmware can tell such a fix from its base by ID alone. A
+fix that changes the function changes the version in ID[31:4] as well. In
+releases 1.0 to 1.2 the four bits are constant 0 in the same way as the rest
+of ID.
 
 Access rules
 ~~~~~~~~~~~~

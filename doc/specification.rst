@@ -677,3 +677,38 @@ to 79,000 within 10%. The outline is sized by the rule of 1.0, 53% starting
 utilization on the grade's netlist with scan flops, with the macro row and the
 pin edges and order of 1.0. The columns and the south band are sized again by
 the cells of their units.
+
+Release 1.3: spare cells and the metal revision field
+-----------------------------------------------------
+
+Release 1.3 (sign-off name cde_engine_spares) is the 850 MHz engine of release
+1.1, laid out again with spare cells, so that a later fix can be made in the
+metal and via layers alone. Its function, register map, ports, constraints by
+mode and targets are those of release 1.1, and so are its outline (die 277.40
+x 201.96 um) and every signal pin, which stands on the same layer at the same
+place as in the release 1.1 final layout. Chip integration can therefore swap
+the views of 1.1 for those of 1.3 without moving a route. ``make SPARES=1``
+builds it: ``spares/metal_revision.patch`` is applied to the release 1.1 copy
+of the RTL, and the layout has its own flow settings (``flow/config_spares.mk``)
+and flow variant (spares).
+
+ID[3:0] is the metal revision field. Each of its four bits is driven by a tie
+cell of its own, which synthesis and layout keep under its name
+(u_regs.u_metal_revision.u_bit0 to u_bit3, each a low tie). Beside each stands
+an unused high tie cell, so a metal fix sets a bit to 1 by moving the bit's net
+from the low tie to the high one. The field reads 0 in release 1.3, so ID still
+reads 0x0CDE0110, and each metal fix raises the field by one.
+
+The spare cells stand in 32 islands: four in each logic column, at 1/8, 3/8,
+5/8 and 7/8 of its height, three in the south band under the register units
+and five more along the band, all of them centred on the band's height. Every
+spare gate input and every spare flop's D is on a tie cell of its island, and
+every spare gate output is open. A spare flop's clock, scan enable and scan
+input are wired, and its QN drives the next scan input of its chain. The
+islands, their cells and how a fix uses them are given in ``doc/spares.rst``.
+
+A fix that takes a value from the cfg_clk domain into the core must take it
+from the core-side registers of the existing handshake (access_wdata and its
+like), because a metal fix can add no delay cell beyond those of the islands.
+To keep such paths easy to hold, the cfg_clk tree of release 1.3 is balanced to
+core_clk's mean arrival at its registers, as in the 1 GHz grade.
