@@ -12,7 +12,31 @@ RTL_10 := rtl/cde_pkg.sv $(filter-out rtl/cde_pkg.sv,$(sort $(wildcard rtl/*.sv)
 # with the grade's patches, its own constraints, flow settings and variant
 GRADE ?=
 GRADE_SRC := $(BUILD)/grade/src
-ifeq ($(GRADE),1g)
+# Release 1.3, the 850 MHz engine with spare cells (make SPARES=1 TARGET): the
+# release 1.1 RTL with the metal revision field, laid out again with spare
+# islands and release 1.1's pins, in a variant of its own
+SPARES ?=
+SPARES_SRC := $(BUILD)/spares/src
+ifneq ($(SPARES),)
+ifneq ($(SPARES)$(GRADE),1)
+$(error SPARES must be empty or 1, and not given with GRADE)
+endif
+SIGNOFF_CONFIG ?= signoff/cde_engine_spares.toml
+RTL_FILES := $(SPARES_SRC)/rtl/cde_pkg.sv $(filter-out $(SPARES_SRC)/rtl/cde_pkg.sv,$(sort $(patsubst rtl/%,$(SPARES_SRC)/rtl/%,$(RTL_10)) $(SPARES_SRC)/rtl/cde_metal_revision.sv))
+RTL_SOURCES := $(SPARES_SRC)/design.json
+FUNC_SDC := sdc/cde_engine_func.sdc
+FLOW_CONFIG := flow/config_spares.mk
+SYNTH_DIR := $(BUILD)/synth/spares
+FLOW_VARIANT := spares
+CHECKS := $(BUILD)/checks_spares
+PLACE_TARGET := 71000
+SIGNOFF_OUT := $(BUILD)/signoff_spares
+XCHECK_ARGS := +sat_units
+# The revision field's tie cells are instances in the RTL
+XCHECK_CELLS = $(CHECKS)/cells/asap7_lvt.v
+FLOORPLAN_DEPS := flow/spares.tcl flow/pins_fixed.tcl flow/pins_1_1.txt
+PLACE_DEPS := flow/place_skip_io.tcl
+else ifeq ($(GRADE),1g)
 SIGNOFF_CONFIG ?= signoff/cde_engine_1g.toml
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_10))
 RTL_SOURCES := $(GRADE_SRC)/design.json
@@ -90,7 +114,7 @@ $(NETLIST): $(LIBS_MK) $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl
 # Floorplan: outline, macros, taps, power grid, scan flops
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_CONFIG) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/reset_bypass.tcl \
-    flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl
+    flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl $(FLOORPLAN_DEPS)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -100,7 +124,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_CONFIG) flow/config.mk flow/floorp
 # Placement: first global placement, scan stitch, pins, timing-driven placement
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl \
-    flow/test_port_buffers.tcl flow/place_outputs.tcl
+    flow/test_port_buffers.tcl flow/place_outputs.tcl $(PLACE_DEPS)
 	$(ORFS) do-place
 	mkdir -p $(CHECK_DIR)
 	$(REPORT) STAGE=3_place $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_place.log 2>&1 \
@@ -163,8 +187,9 @@ picture-route: $(RESULTS)/6_final.gds
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
 # Every stage from a clean build to GDS, release 1.0 and the release 1.1 ECO
-# on it, then release 1.2, the 1 GHz grade, each with its whole sign-off and
-# our own checks, and last the hand-off views of every release, whose files
+# on it, then release 1.2, the 1 GHz grade, and release 1.3 with its spares
+# and the trial of the metal-fix stage, each with its whole sign-off and our
+# own checks, and last the hand-off views of every release, whose files
 # must match the SHA-256 tables of the release notes. The checks run even when a
 # sign-off fails, and any failure fails the target. SIGNOFF_FLAGS (--release)
 # apply to every release.
@@ -187,9 +212,15 @@ signoff:
 	signoff run signoff/cde_engine_1g.toml $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff_1g > $(BUILD)/signoff_1g.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_1g.log; \
 	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
+	$(MAKE) SPARES=1 final || status=1; \
+	signoff run signoff/cde_engine_spares.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_spares > $(BUILD)/signoff_spares.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff_spares.log; \
+	$(MAKE) SPARES=1 check checks margins spare-check spare-check-bad spares-doc-check || status=1; \
+	$(MAKE) SPARES=1 metal-fix metal-fix-signoff metal-fix-bad || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) eco-handoff || status=1; \
 	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
+	$(MAKE) SPARES=1 handoff handoff-bad || status=1; \
 	$(MAKE) release-sums release-sums-bad || status=1; \
 	exit $$status
 
@@ -253,34 +284,43 @@ picture: $(RESULTS)/3_place.odb
 # and 1 GHz grade patches with their sign-off source checks and the grade's
 # unit and refusal benches, beside the layouts of release 1.0 and of the
 # grade through placement, each with its own checks, the reset path check,
-# the equivalence check and sign-off's early checks
+# the equivalence check and sign-off's early checks, and release 1.3's
+# placement with its floorplan, reset path and spare checks
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) eco-src eco-cases
 	$(MAKE) GRADE=1g grade-src
+	$(MAKE) SPARES=1 spares-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
 	{ signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3 \
 	  && signoff run signoff/cde_engine_1g.toml --only lock,design,bench --out $(BUILD)/signoff_1g_ci -j 3 \
+	  && signoff run signoff/cde_engine_spares.toml --only lock,design,bench --out $(BUILD)/signoff_spares_ci -j 3 \
 	  && $(MAKE) GRADE=1g grade-unit grade-refusal grade-refusal-bad grade-random-start; } \
 	  > $(BUILD)/release_checks_ci.log 2>&1 & release_checks=$$!; \
 	$(MAKE) GRADE=1g place check check-bad reset-paths equiv early > $(BUILD)/grade_layout_ci.log 2>&1 & grade_layout=$$!; \
+	$(MAKE) SPARES=1 place check reset-paths spare-check-placed spare-check-bad > $(BUILD)/spares_layout_ci.log 2>&1 & spares_layout=$$!; \
 	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \
 	wait $$unit_tests; unit=$$?; \
 	wait $$release_checks; release=$$?; \
 	wait $$grade_layout; grade=$$?; \
-	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log $(BUILD)/release_checks_ci.log $(BUILD)/grade_layout_ci.log; \
-	failed=$$(( (function != 0) + (unit != 0) + (release != 0) + (layout != 0) + (grade != 0) )); \
-	echo "ci: $$(( 5 - failed )) passed, $$failed failed"; \
+	wait $$spares_layout; spares=$$?; \
+	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log $(BUILD)/release_checks_ci.log $(BUILD)/grade_layout_ci.log \
+	  $(BUILD)/spares_layout_ci.log; \
+	failed=$$(( (function != 0) + (unit != 0) + (release != 0) + (layout != 0) + (grade != 0) + (spares != 0) )); \
+	echo "ci: $$(( 6 - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv $(BUILD)/eco $(BUILD)/grade
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv $(BUILD)/eco $(BUILD)/grade $(BUILD)/spares
 include checks.mk
 include handoff.mk
 include eco.mk
 include grade.mk
+include spares.mk
+include spares_checks.mk
+include metal_fix.mk
 include tests/grade/bench.mk
 include tests/mutants/grade.mk

@@ -94,7 +94,7 @@ endef
 
 XCHECK_DIR ?= $(CHECKS)/xcheck
 
-XCHECK_RTL = tests/xcheck/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(RTL_FILES)
+XCHECK_RTL = tests/xcheck/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(XCHECK_CELLS) $(RTL_FILES)
 
 xcheck: $(CELL_MODELS)
 	$(call xcheck_run,rtl,$(XCHECK_RTL))
