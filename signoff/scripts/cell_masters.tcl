@@ -22,4 +22,13 @@ dict for {name count} $counts {
   puts $out [format "%s %d %.6f %s" $name $count [dict get $areas $name] [dict get $kinds $name]]
 }
 close $out
+
+# Instance names, for tables that count some instances apart
+if {[info exists ::env(INSTANCES_OUT)]} {
+  set out [open $::env(INSTANCES_OUT) w]
+  foreach inst [$block getInsts] {
+    puts $out "[$inst getName] [[$inst getMaster] getName]"
+  }
+  close $out
+}
 puts "cell_masters: [dict size $counts] masters, [llength [$block getInsts]] instances"

@@ -2,6 +2,7 @@
 """Vt mix (count and area per threshold flavour) of netlists and layout databases."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -63,6 +64,34 @@ def stage_masters(path, areas, macros):
     return rows
 
 
+def apart_masters(path, instances, pattern):
+    """{master: count} of the instances whose names match pattern, from a netlist or from an instance list of
+    cell_masters.tcl (INSTANCES_OUT) that goes with a master list."""
+    counts = {}
+    if path.endswith(".v"):
+        names = ((name, master) for master, name, pins in read_netlist(path, "cde_engine"))
+    else:
+        with open(instances) as handle:
+            names = [tuple(line.split()) for line in handle if line.strip()]
+    for name, master in names:
+        if fnmatch.fnmatchcase(name, pattern):
+            counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
+def table_lines(title, rows, totals, share_heading):
+    """A list-table of instances and area by class; shares of the RVT, LVT and SLVT rows' area."""
+    logic_area = sum(totals[row][1] for row in ("RVT", "LVT", "SLVT"))
+    text = [title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", "",
+            "   * - Class", "     - Instances", "     - Area (um2)", f"     - {share_heading}"]
+    for row in rows:
+        count, area = totals[row]
+        share = f"{100 * area / logic_area:.1f}%" if row in ("RVT", "LVT", "SLVT") and logic_area else ""
+        text += [f"   * - {row}", f"     - {count:,}", f"     - {area:,.1f}", f"     - {share}".rstrip()]
+    text.append("")
+    return text
+
+
 def tables_of(lines):
     """The lines from the first stage's heading on, without the comment and the preamble."""
     first = next((index for index in range(len(lines) - 1)
@@ -81,7 +110,13 @@ def main():
     parser.add_argument("--comment", default="", help="a reStructuredText comment above the title")
     parser.add_argument("--preamble", default="", help="a paragraph between the title and the first table")
     parser.add_argument("--against", help="a committed table that must give the same counts and areas")
+    parser.add_argument("--apart", metavar="LABEL=PATTERN",
+                        help="instances whose names match PATTERN in a table of their own, left out of the others")
+    parser.add_argument("--instances", action="append", default=[], metavar="LABEL=FILE",
+                        help="with --apart, the instance list of the master-list stage LABEL")
     args = parser.parse_args()
+    apart_label, apart_pattern = args.apart.split("=", 1) if args.apart else (None, None)
+    instance_lists = dict(pair.split("=", 1) for pair in args.instances)
 
     areas = lef_areas(args.lef)
     failures = []
@@ -98,7 +133,21 @@ def main():
             failures.append(f"{label}: {path} is missing")
             continue
         totals = {row: [0, 0.0] for row in order}
+        apart = {}
+        if apart_pattern:
+            if not path.endswith(".v") and label not in instance_lists:
+                failures.append(f"{label}: no instance list (--instances) to find {apart_pattern} in")
+                continue
+            try:
+                apart = apart_masters(path, instance_lists.get(label), apart_pattern)
+            except OSError as error:
+                failures.append(f"{label}: {error}")
+                continue
+            if not apart:
+                failures.append(f"{label}: no instance matches {apart_pattern}")
+        apart_totals = {row: [0, 0.0] for row in order}
         for master, count, area, kind in stage_masters(path, areas, args.macro):
+            apart_count = apart.pop(master, 0)
             row = classify(master, kind, args.split_physical)
             if row is None:
                 failures.append(f"{label}: {master} has no Vt flavour")
@@ -106,20 +155,28 @@ def main():
             if area is None:
                 failures.append(f"{label}: no LEF gives the area of {master}")
                 area = 0.0
-            totals[row][0] += count
-            totals[row][1] += count * area
             if "SLVT" in row:
                 failures.append(f"{label}: {count} SLVT instances of {master}")
-        logic_area = sum(totals[row][1] for row in ("RVT", "LVT", "SLVT"))
+            if apart_pattern:
+                if apart_count > count:
+                    failures.append(f"{label}: {apart_count} instances of {master} match {apart_pattern}, "
+                                    f"of {count} in all")
+                apart_totals[row][0] += apart_count
+                apart_totals[row][1] += apart_count * area
+                count -= apart_count
+            totals[row][0] += count
+            totals[row][1] += count * area
+        for master in apart:
+            failures.append(f"{label}: {master} of the instance list is not in {path}")
         title = f"{label} ({os.path.basename(path)})"
-        text += [title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", "",
-                 "   * - Class", "     - Instances", "     - Area (um2)", "     - Share of logic area"]
-        for row in order:
-            count, area = totals[row]
-            share = f"{100 * area / logic_area:.1f}%" if row in ("RVT", "LVT", "SLVT") and logic_area else ""
-            text += [f"   * - {row}", f"     - {count:,}", f"     - {area:,.1f}", f"     - {share}".rstrip()]
-        text.append("")
+        text += table_lines(title, order, totals, "Share of logic area")
         print(f"{label}: " + ", ".join(f"{row} {totals[row][0]} ({totals[row][1]:.1f} um2)" for row in order))
+        if apart_pattern:
+            rows = [row for row in order if row in ("RVT", "LVT", "SLVT") or apart_totals[row][0]]
+            text += table_lines(f"{label}, {apart_label} ({os.path.basename(path)})", rows, apart_totals,
+                                "Share of area")
+            print(f"{label}, {apart_label}: " +
+                  ", ".join(f"{row} {apart_totals[row][0]} ({apart_totals[row][1]:.1f} um2)" for row in rows))
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(text))

@@ -43,7 +43,8 @@ def def_pin(text):
     """in_valid one M4 track north in the DEF, where the pin table is taken from."""
     def move(match):
         return f"{match.group(1)}{match.group(2)} {int(match.group(3)) + 48} )"
-    return replace_once(text, r"(- in_valid \+ NET in_valid[^;]*?\+ PLACED \( )(\d+) (\d+) \)", move, "def_pin")
+    return replace_once(text, r"(- in_valid \+ NET in_valid[^;]*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+) \)", move,
+                        "def_pin")
 
 
 def lef_rect(text, pin, kind):
@@ -75,8 +76,22 @@ def lef_edge(text):
     return text[:valid.start(2)] + rect + text[valid.end(2):]
 
 
+def lef_shift(text):
+    """out_valid one M4 track (48 nm) north along the east edge, which keeps the order of the edge."""
+    valid = lef_rect(text, "out_valid", "lef_shift")
+    x0, y0, x1, y1 = (float(value) for value in valid.group(2).split())
+    rect = f"{x0:g} {y0 + 0.048:.3f} {x1:g} {y1 + 0.048:.3f}"
+    return text[:valid.start(2)] + rect + text[valid.end(2):]
+
+
+def lef_layer(text):
+    """in_valid on M6 in place of M4, with the same rectangle."""
+    return replace_once(text, r"(PIN in_valid\n(?:.*\n)*?\s*LAYER )M4( ;)", r"\g<1>M6\g<2>", "lef_layer")
+
+
 def def_placement(text, pin, kind):
-    found = re.search(rf"(- {re.escape(pin)} \+ NET {re.escape(pin)}[^;]*?\+ PLACED \( )(\d+) (\d+)( \))", text)
+    found = re.search(rf"(- {re.escape(pin)} \+ NET {re.escape(pin)}[^;]*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \))",
+                      text)
     if found is None:
         sys.exit(f"make_bad: {kind}: no placement of pin {pin}")
     return found
@@ -139,8 +154,8 @@ def netlist_regs(text):
 
 
 TEXT_KINDS = {function.__name__: function for function in
-              (lef_size, lef_pin, lef_supply, lef_obstruction, lef_swap, lef_edge, def_pin, def_order, def_edge,
-               liberty_clock, sdc_case, vt_table, netlist_slvt, netlist_function, netlist_regs)}
+              (lef_size, lef_pin, lef_supply, lef_obstruction, lef_swap, lef_edge, lef_shift, lef_layer, def_pin,
+               def_order, def_edge, liberty_clock, sdc_case, vt_table, netlist_slvt, netlist_function, netlist_regs)}
 
 
 def gds(kind, source, target):
