@@ -36,6 +36,7 @@ XCHECK_ARGS := +sat_units
 XCHECK_CELLS = $(CHECKS)/cells/asap7_lvt.v
 FLOORPLAN_DEPS := flow/spares.tcl flow/pins_fixed.tcl flow/pins_1_1.txt
 PLACE_DEPS := flow/place_skip_io.tcl
+ECO_DEPS := flow/scan_ends.tcl
 else ifeq ($(GRADE),1g)
 SIGNOFF_CONFIG ?= signoff/cde_engine_1g.toml
 RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_10))
@@ -157,13 +158,14 @@ TIMING_SETTINGS = PARASITICS_BEFORE_SDC=$(call FLOW_SETTING,PARASITICS_BEFORE_SD
   INPUT_PORT_FLOP_CELL=$(call FLOW_SETTING,INPUT_PORT_FLOP_CELL)
 ECO_ROUNDS ?= 3
 eco: $(RESULTS)/5_eco.odb
-$(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/port_paths.tcl
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/port_paths.tcl $(ECO_DEPS)
 	mkdir -p $(CHECK_DIR) $(LOGS)
 	$(REPORT) REPORTS=$(abspath $(CHECK_DIR)) DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_PAIR_SKEW=$(CLOCK_PAIR_SKEW) ECO_CONSTANT_NET_SLEW=$(ECO_CONSTANT_NET_SLEW) \
+	  SCAN_ENDS_NEAR_MEAN=$(call FLOW_SETTING,SCAN_ENDS_NEAR_MEAN) \
 	  $(TIMING_SETTINGS) $(LAYOUT_BATCH) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
-	grep -E "^(Routed|ECO round|After round|ECO slew round|After the slew round)" $(LOGS)/5_4_eco.log
+	grep -E "^(Routed|Scan end|Scan ends|After the scan end|ECO round|After round|ECO slew round|After the slew round)" $(LOGS)/5_4_eco.log
 	$(REPORT) STAGE=5_eco $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_eco.log 2>&1 \
 	  || (tail -30 $(CHECK_DIR)/report_eco.log; exit 1)
 
@@ -215,7 +217,7 @@ signoff:
 	$(MAKE) SPARES=1 final || status=1; \
 	signoff run signoff/cde_engine_spares.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_spares > $(BUILD)/signoff_spares.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff_spares.log; \
-	$(MAKE) SPARES=1 check checks margins spare-check spare-check-bad spares-doc-check || status=1; \
+	$(MAKE) SPARES=1 check checks margins spare-check spare-check-bad spares-doc-check spares-pins-check || status=1; \
 	$(MAKE) SPARES=1 metal-fix metal-fix-signoff metal-fix-bad || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) eco-handoff || status=1; \

@@ -28,3 +28,7 @@ export SPARE_COLUMN_GATES = \
 # Buffers at the cfg_clk pin bring its mean arrival to core_clk's, so that a
 # metal fix from cfg_clk into core_clk needs little hold delay
 export BALANCE_CFG_CLOCK = 1
+
+# Hold ECO: each scan chain ends on a flop near the mean clock arrival, since
+# sign-off times the flops at the scan_out ports as port registers
+export SCAN_ENDS_NEAR_MEAN = 1

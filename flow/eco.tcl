@@ -98,6 +98,21 @@ proc route_again {block before label cells drc_report} {
   check_placement
 }
 
+# Scan chain ends near the mean arrival
+# With SCAN_ENDS_NEAR_MEAN, a chain whose last flop stands on a late or early
+# leaf takes a flop nearer the mean as its last, and the nets that changed
+# are routed again.
+if {[info exists ::env(SCAN_ENDS_NEAR_MEAN)] && $::env(SCAN_ENDS_NEAR_MEAN) eq "1"} {
+  set before [net_shapes $block]
+  set cells [cell_count $block]
+  remove_fillers
+  global_route -start_incremental
+  source [file join [file dirname [info script]] scan_ends.tcl]
+  route_again $block $before "Scan end round" $cells $::env(REPORTS)/5_eco_drc_scan_ends.rpt
+  extract_parasitics -for_timing -ext_model_file $rules
+  report_slack "After the scan end round"
+}
+
 # Slew of the test-mode trees
 # With ECO_CONSTANT_NET_SLEW, the scan_en and scan_mode trees are repaired
 # for slew and load with their case analysis lifted. Repair leaves nets that
