@@ -24,6 +24,22 @@ spares-doc: spare-check
 	$(SPARES_DOC) --output doc/spares.rst
 spares-doc-check: spare-check
 	$(SPARES_DOC) --output $(CHECKS)/spares.rst --against doc/spares.rst
+	sed 's/^     - 1 on u_gate_fft_col$$/     - 1 on core_clk/' doc/spares.rst > $(CHECKS)/spares_bad.rst
+	if $(SPARES_DOC) --output $(CHECKS)/spares.rst --against $(CHECKS)/spares_bad.rst > $(CHECKS)/spares_bad.log; then \
+	  echo "spares-doc-check: an edited copy of doc/spares.rst passed"; exit 1; fi
+	grep "^FAIL" $(CHECKS)/spares_bad.log
+
+# The pin table against the release 1.1 final DEF that it was taken from,
+# and against a copy with one pin moved by one database unit
+.PHONY: spares-pins-check
+spares-pins-check:
+	test -s $(ECO_RESULTS)/6_final.def || { echo "spares-pins-check: make eco-final writes $(ECO_RESULTS)/6_final.def"; exit 1; }
+	mkdir -p $(CHECKS)
+	python3 flow/scripts/pin_locations.py $(ECO_RESULTS)/6_final.def flow/pins_1_1.txt --check
+	awk '$$1 == "in_start" { $$3 += 1; $$5 += 1 } { print }' flow/pins_1_1.txt > $(CHECKS)/pins_bad.txt
+	if python3 flow/scripts/pin_locations.py $(ECO_RESULTS)/6_final.def $(CHECKS)/pins_bad.txt --check \
+	  > $(CHECKS)/pins_bad.log; then echo "spares-pins-check: a table with a moved pin passed"; exit 1; fi
+	cat $(CHECKS)/pins_bad.log
 
 # Placement picture of the final layout with the spare cells marked
 picture-spares: $(RESULTS)/6_final.gds

@@ -100,7 +100,7 @@ def clock_name(design, flop):
 def document(def_file, lefs, plan_file, config_file, distance):
     masters = read_lefs(lefs)
     design = Design(def_file, masters)
-    band, columns, macros = read_plan(plan_file)
+    band, columns = read_plan(plan_file)
     islands = planned_islands(band, columns, read_column_gates(config_file))
     spares = [name for name in design.components if name.startswith("spare_")]
     if not spares:
