@@ -305,8 +305,9 @@ handoff-bad:
 	test -z "$$failed"
 
 # Views and final DEF of each release against the SHA-256 tables of its
-# notes, from the views of the last make handoff, eco-handoff and GRADE=1g
-# handoff. The bad case holds release 1.0's views to the grade's notes.
+# notes, from the views of the last make handoff, eco-handoff, GRADE=1g
+# handoff and SPARES=1 handoff. The bad case holds release 1.0's views to the
+# grade's notes.
 RELEASE_VIEWS := cde_engine.gds cde_engine.lef cde_engine.v cde_engine_ss.lib cde_engine.spef \
   cde_engine_func.sdc cde_engine_shift.sdc vt_mix.rst pin_order.rst
 RELEASE_FILES = $(foreach view,$(RELEASE_VIEWS),$(view)=$(1)/$(view)) 6_final.def=$(FLOW_WORK)/results/asap7/cde_engine/$(2)/6_final.def
@@ -316,6 +317,7 @@ release-sums:
 	python3 signoff/scripts/release_sums.py doc/release_1_0.rst $(call RELEASE_FILES,$(BUILD)/handoff,rotators1) || status=1; \
 	python3 signoff/scripts/release_sums.py doc/release_1_1.rst $(call RELEASE_FILES,$(BUILD)/handoff_sat,sat_units) || status=1; \
 	python3 signoff/scripts/release_sums.py doc/release_1_2.rst $(call RELEASE_FILES,$(BUILD)/handoff_1g,grade1g) || status=1; \
+	python3 signoff/scripts/release_sums.py doc/release_1_3.rst $(call RELEASE_FILES,$(BUILD)/handoff_spares,spares) || status=1; \
 	exit $$status
 release-sums-bad:
 	if python3 signoff/scripts/release_sums.py doc/release_1_2.rst $(call RELEASE_FILES,$(BUILD)/handoff,rotators1) \

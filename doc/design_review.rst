@@ -335,3 +335,82 @@ new run failing on broken copies of the patched RTL.
      - Sign-off's slack check at every corner; ``make GRADE=1g margins``
        (every class before and after, the port flops against the mean)
        (``runs/flow_timing_1g.rst``).
+
+Release 1.3 spare cells
+-----------------------
+
+The plan for spare cells and the metal revision field was read against the
+requirements in the same way and gave five cases. Each has a check or a run
+on the 1.3 layout. The release 1.4 fix itself is not built yet, so the parts
+of the tests that need it wait for that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The south band can't carry a change of the size of the 1.1 change as
+       built (9 core_clk flops with the synchronous core reset, 52 gates and
+       17 buffers): eight band islands of one core_clk flop each, one every
+       34 um, leave the flops 16 to 122 um from the STATUS sticky flops, and
+       cfg_clk flops can't hold one-cycle core events.
+     - high
+     - Three band islands under u_regs and u_core_regs with four core_clk
+       flops and one cfg_clk flop each, placed at the AXI pins' centre and
+       16 um to each side.
+     - ``make SPARES=1 spare-check`` (count per island, and 12 core_clk spare
+       flops within 35 um of a sticky flop: 13.0 to 33.7 um on the final
+       layout). The fix built from the spares alone waits for release 1.4.
+   * - M-2
+     - With no delay cells, a fix on a path from cfg_clk into core_clk fails
+       hold, because cfg_clk reaches its registers about 140 ps before
+       core_clk at FF, and a metal fix can add no cell.
+     - high
+     - The cfg_clk tree is balanced to core_clk's mean arrival, as in the
+       grade. A fix takes cfg-side values into the core only from the
+       handshake's core-side registers (``doc/spares.rst``). Two BUFx2 stand
+       in each column island and four in each band island.
+     - Sign-off's hold check at FF on the 1.3 layout (+12.8 ps), and ``make
+       SPARES=1 margins``, which gives both mean arrivals at each corner:
+       359.4 and 388.4 ps at SS, 192.9 and 200.2 ps at FF, against 362.5 and
+       105.3 ps at SS in 1.0 (``doc/release_1_3.rst``). Hold on the paths of
+       the release 1.4 fix waits for that fix.
+   * - M-3
+     - A spare flop on the ungated branch can't stand in for a flop of a
+       gated unit: equivalence proves a clock gate as an enable, and a hop
+       from a gated flop to an ungated one loses the branch's skew on hold.
+     - medium
+     - Each column island's flop is on a leaf of the clock gate of the unit
+       beside it (column 3's shared among its three units). Ungated spare
+       flops stand only in the band.
+     - ``make SPARES=1 spare-check`` traces each spare flop's clock to the
+       gate or port that the plan names; ``make SPARES=1 spare-check-bad``
+       shows it failing on a column flop moved to the ungated branch.
+   * - M-4
+     - Three islands a column leave cells up to 35.5 um (Manhattan) from an
+       island, against a 25 um bound.
+     - low
+     - Four islands a column at 1/8, 3/8, 5/8 and 7/8 of its height, band
+       islands centred on the band's height, and the bound stated as about
+       30 um.
+     - ``make SPARES=1 spare-check`` on the placed and final layouts: 34.2 um
+       at most, at the band's south edge between two band islands, within
+       the check's 35 um but above the plan's 30 um (listed as open in the
+       release notes).
+   * - M-5
+     - A new layout can't keep the 1.1 pin shapes, because the pin placer
+       sets pins after global placement by wire length.
+     - medium
+     - Every signal pin is placed at its 1.1 layer and place from a table
+       taken from the 1.1 final layout (``flow/pins_1_1.txt``), fixed with
+       the outline, and the pin placer does not run.
+     - Sign-off's frozen check (ports, pins, pin order and outline against
+       the 1.1 final DEF) in cde_engine_spares; ``make SPARES=1 handoff``
+       compares the 1.3 abstract's pins with 1.1's, layer and shape, and
+       ``make SPARES=1 handoff-bad`` shows that comparison failing on a moved
+       pin.

@@ -341,6 +341,35 @@ alone the block takes 86.4 mW. The bumps are taken as for release 1.0, six
 sites about the die's centre, and the static drop was computed at the higher
 power.
 
+Release 1.3, a drop-in for release 1.1
+---------------------------------------
+
+Release 1.3 (``doc/release_1_3.rst``) is the 850 MHz engine of release 1.1
+laid out again with spare cells, so that a later fix needs new masks for the
+metal and via layers only. It has the function, register map and ID of 1.1,
+the same outline (die 277.40 x 201.96 um), the same ports and constraints by
+mode, and every signal pin on the same layer with the same shape at the same
+place, which sign-off's frozen check holds against the 1.1 final DEF and
+``make SPARES=1 handoff`` against the 1.1 abstract. A chip that placed the
+1.1 block swaps the GDS, LEF, netlist, SPEF, Liberty model and SDC of
+``build/handoff_spares/`` for those of ``build/handoff_sat/`` and keeps its
+slot, its routes and its pin assignment.
+
+Two things differ inside, and neither asks anything new of the chip. The
+cfg_clk tree is balanced to core_clk's mean arrival at the registers, as in
+the 1 GHz grade, so cfg_clk reaches its registers within 29.0 ps of
+core_clk's mean at SS and 7.2 ps at FF, where 1.1 had it about 250 ps ahead at SS. The chip's
+divider must still deliver the two clocks within 35 ps of each other at the
+pins, and the crossing paths hold while cfg_clk comes up to 69.6 ps
+later or 63.4 ps earlier (``make SPARES=1 clock-pair`` on sign-off's
+parasitics). ID[3:0] is the metal revision field; it reads 0 in release 1.3,
+and a metal fix raises it, so firmware tells a fixed die from its base by ID
+alone (``doc/interface.rst``).
+
+Scan keeps its 8 chains and ports; the 44 spare flops make each chain 2,082
+or 2,083 flops long. The power at the workload is 87.0 mW at TT and the
+static drop 1.52% on VDD and 1.46% on VSS, with the bumps taken as for release 1.0.
+
 Known limits
 ------------
 

@@ -47,3 +47,19 @@ cde_engine_sat,setup_slack_ns,0.040633
 cde_engine_sat,synth_cells,63775
 cde_engine_sat,timed_endpoints,67595
 cde_engine_sat,wire_length_um,357544
+cde_engine_spares,bench_block_cycles,4096
+cde_engine_spares,bench_latency_cycles,16489
+cde_engine_spares,cell_area_um2,12112.3
+cde_engine_spares,core_area_um2,54992.6
+cde_engine_spares,die_area_um2,56023.3
+cde_engine_spares,excepted_endpoints,14
+cde_engine_spares,exceptions,10
+cde_engine_spares,hold_slack_ns,0.012774
+cde_engine_spares,latency_spread_cycles,0
+cde_engine_spares,max_delays_ns,3.528
+cde_engine_spares,period_ns,1.176
+cde_engine_spares,power_mw,86.9937
+cde_engine_spares,setup_slack_ns,0.03898
+cde_engine_spares,synth_cells,64024
+cde_engine_spares,timed_endpoints,67683
+cde_engine_spares,wire_length_um,365011
