@@ -1,8 +1,8 @@
 Release 1.3
 ===========
 
-Release 1.3 is the 850 MHz CDE engine with spare cells, sign-off name
-cde_engine_spares. It has the function, register map
+Release 1.3, commit b30fb4c, is the 850 MHz CDE engine with spare cells,
+sign-off name cde_engine_spares. It has the function, register map
 and ID (0x0CDE0110) of release 1.1, and it is laid out again in the 1.0
 outline with 697 spare cells in 32 islands and a metal revision field in
 ID[3:0], so that later fixes can be made in the metal and via layers alone.
@@ -51,6 +51,10 @@ builds release 1.3 from the 1.1 RTL and these files:
      - The locked 850 MHz limits, with ports, pins, pin order and outline
        frozen against the 1.1 final DEF.
 
+The locked bench reads ID in its register checks, so sign-off's bench run
+on the 1.3 RTL and its gate-level runs on the synthesized and the final
+netlists all read 0x0CDE0110 with the field at 0.
+
 The spare cells enter at layout, like the scan flops, and no sign-off
 setting lists them. Sign-off's equiv and rtl checks compare the final netlist,
 spares included, with the synthesized netlist and the RTL, so a spare wired
@@ -61,11 +65,10 @@ are compared as every other cell is.
 Targets
 -------
 
-The figures of release 1.3 come from its sign-off, ``signoff run
-signoff/cde_engine_spares.toml --record`` on the layout that the release
-commit builds (its figures stand in ``runs/signoff.csv``), and from ``make
-SPARES=1 checks margins`` on the same layout; release 1.0's come from its
-sign-off in the release 1.2 run (``runs/release_1_2.rst``). At TT and FF the
+The figures of release 1.3 come from its sign-off and ``make SPARES=1 checks
+margins`` in the release run of commit b30fb4c (``runs/release_1_3.rst``),
+which equal those recorded in ``runs/signoff.csv`` on the same layout;
+release 1.0's come from its sign-off in the same run. At TT and FF the
 worst setup path of 1.3 is a west input port into its port flop, whose path
 carries five or six hold buffers for the hold check at FF, against four in
 1.0, so it has 28 ps less setup slack at TT than 1.0's worst path there.
@@ -95,8 +98,10 @@ carries five or six hold buffers for the hold check at FF, against four in
      - 14.9 ps on core_clk, 0.9 ps on cfg_clk at SS
    * - mean clock arrival at the registers, core_clk and cfg_clk
      - cfg_clk balanced to core_clk (review finding M-2)
-     - 359.4 and 388.4 ps at SS, 192.9 and 200.1 ps at FF
-     - 362.5 and 105.3 ps at SS, 194.1 and 52.5 ps at FF
+     - 359.4 and 388.4 ps at SS, 252.3 and 268.1 ps at TT, 192.9 and
+       200.1 ps at FF
+     - 362.5 and 105.3 ps at SS, 254.6 and 71.1 ps at TT, 194.1 and
+       52.5 ps at FF
    * - skew between the clock pins that the crossing paths hold
      - 35 ps either way
      - cfg_clk 69.6 ps later or 63.4 ps earlier
@@ -116,7 +121,9 @@ carries five or six hold buffers for the hold check at FF, against four in
      - 56,023 um2
    * - starting utilization
      - near 53%, about 0.3 points over 1.0's
-     - 53.15% with the spares, 52.77% without (``make SPARES=1 floorplan``)
+     - 53.15% with the spares, 52.77% without; the spares add 0.30 to 0.77
+       points in each column and 0.32 in the band (``make SPARES=1
+       floorplan``). After placement the regions stand at 58.2% to 60.2%
      - 52.74%
    * - placed instances
      - about 71,000 (70,231 plus the spares)
