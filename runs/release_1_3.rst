@@ -9,11 +9,8 @@ HOME and PDK_ROOT, FLOW_HOME and PYTHON_EXE set:
 
    make signoff SIGNOFF_FLAGS=--release
 
-It started at 2026-12-21 08:03:46 UTC, at the Makefile's fixed 8 threads, and
-had not ended when this record was written at 10:46 UTC: the four sign-offs,
-every own check, the metal-fix trial and the hand-off views of releases 1.0,
-1.1 and 1.2 had passed, and release 1.3's hand-off views and the comparison
-with the release notes were still running. In that one
+It started at 2026-12-21 08:03:46 UTC and ended at 10:52:37 UTC (10,131 s)
+with exit status 0, at the Makefile's fixed 8 threads. In that one
 command it:
 
 * rebuilt release 1.0 from synthesis to GDS, signed it off under the release
@@ -132,8 +129,20 @@ Hand-off
 ``make handoff``, ``make eco-handoff`` and ``make GRADE=1g handoff`` passed
 8 of 8, 8 of 8 and 9 of 9 checks, and ``make GRADE=1g handoff-bad`` failed
 18 of 18 broken views, netlist_function without a proof of the difference, as
-in release 1.2. ``make SPARES=1 handoff handoff-bad`` and ``make release-sums
-release-sums-bad`` had not finished when this record was written.
+in release 1.2. Release 1.3's views passed all nine checks, its abstract
+equal to release 1.1's in size and in every pin's layer and rectangle, and
+every broken view failed its check:
+
+.. code-block:: text
+
+   handoff-check: 9 passed, 0 failed
+   handoff-bad: 21 of 21 broken views failed their check
+   release sums: 10 of 10 files as in doc/release_1_0.rst
+   release sums: 10 of 10 files as in doc/release_1_1.rst
+   release sums: 10 of 10 files as in doc/release_1_2.rst
+   release sums: 10 of 10 files as in doc/release_1_3.rst
+   10 files of release 1.0 differ from the grade's notes
+   make rc 0 end 2026-12-21T10:52:37Z
 
 What was not run or stays weak
 ------------------------------
