@@ -26,6 +26,44 @@ if {$stripped eq $ports} {
   puts stderr "equiv: no scan_out declaration in $netlist"
   exit 1
 }
+
+# A metal fix holds new registers in spare flops: EQUIV_REGISTERS names a
+# file of lines "RTL_REGISTER INSTANCE", and each instance takes the name
+# that synthesis gave the register in the netlist beside the stages, so that
+# eqcheck pairs them by name.
+if {[info exists ::env(EQUIV_REGISTERS)] && $::env(EQUIV_REGISTERS) ne ""} {
+  set synthesized [file join [file dirname $stages] cde_engine.v]
+  set mapped_file [open $synthesized r]
+  set mapped [read $mapped_file]
+  close $mapped_file
+  set map [open $::env(EQUIV_REGISTERS) r]
+  foreach line [split [read $map] "\n"] {
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+    if {[llength $words] == 0} {
+      continue
+    }
+    if {[llength $words] != 2} {
+      puts stderr "equiv: \"$line\" in $::env(EQUIV_REGISTERS) is not RTL_REGISTER INSTANCE"
+      exit 1
+    }
+    lassign $words register instance
+    set names [regexp -all -inline "\\\\[string map {[ \\[ ] \\] . \\. $ \\$} $register](?:\\$\\S*)?(?=\\s)" $mapped]
+    set names [lsort -unique $names]
+    if {[llength $names] != 1} {
+      puts stderr "equiv: register $register names [llength $names] instances in $synthesized"
+      exit 1
+    }
+    set register [string range [lindex $names 0] 1 end]
+    set pattern "(\\n\\s*\\w+\\s+)[string map {[ \\[ ] \\] . \\. $ \\$} $instance](\\s*\\()"
+    set count [regsub -all $pattern $stripped "\\1\\\\$register \\2" stripped]
+    if {$count != 1} {
+      puts stderr "equiv: instance $instance is declared $count times in $netlist"
+      exit 1
+    }
+    puts "equiv: $instance holds $register"
+  }
+  close $map
+}
 set output [open $work/in/net.v w]
 puts -nonewline $output $stripped
 close $output
