@@ -148,6 +148,14 @@ accepted block other than on its frame boundary, and, after a cfg reset, every
 start until the engine has been idle once (see Resets). A start that is refused
 doesn't disturb the block that is already arriving.
 
+Firmware causes refusals itself when it clears ENABLE, or resets the registers,
+to change the configuration. A start off the frame phase while blocks are in
+flight, with ENABLE set and the engine not waiting to be idle after a cfg reset,
+is different: the distributor has lost the frame phase, and a block is lost.
+From release 1.4 such a start, which includes one inside an accepted block other
+than on its frame boundary, also sets the sticky OVERRUN bit (STATUS[11]). It
+still counts once in REFUSED_COUNT and sets REFUSED too.
+
 Inside an accepted block a sample with in_valid low is taken as zero and sets the
 sticky GAP bit. in_valid outside an accepted block is ignored. in_valid and
 in_sample are not checked on cycles that carry no block.
@@ -191,7 +199,8 @@ Registers
 
 All registers are 32 bits wide on the AXI4-Lite slave. Bits not listed read as 0
 and are ignored on write. Release 1.1 adds SAT_UNITS and raises the version in
-ID. Everything else is the same in releases 1.0, 1.1 and 1.3.
+ID. Release 1.4 adds STATUS[11] OVERRUN and sets the metal revision in ID to 1.
+Everything else is the same in releases 1.0 to 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +213,7 @@ ID. Everything else is the same in releases 1.0, 1.1 and 1.3.
    * - 0x0000
      - ID
      - RO
-     - 0x0CDE0100 (1.0), 0x0CDE0110 (1.1 to 1.3)
+     - 0x0CDE0100 (1.0), 0x0CDE0110 (1.1 to 1.3), 0x0CDE0111 (1.4)
      - [31:4] engine identifier and version, [3:0] metal revision
    * - 0x0004
      - CTRL
@@ -215,7 +224,8 @@ ID. Everything else is the same in releases 1.0, 1.1 and 1.3.
      - STATUS
      - RO, W1C
      - 0x1 after both resets
-     - [0] IDLE (RO), [1] CORE_RESET (RO), [8] SAT, [9] GAP, [10] REFUSED
+     - [0] IDLE (RO), [1] CORE_RESET (RO), [8] SAT, [9] GAP, [10] REFUSED,
+       [11] OVERRUN (1.4 and later)
    * - 0x000C
      - OVERLAP
      - RW while idle
@@ -253,9 +263,17 @@ ID. Everything else is the same in releases 1.0, 1.1 and 1.3.
      - undefined
      - H(k) at 0x4000 + 4k, {Q[15:0], I[15:0]}
 
-SAT, GAP and REFUSED are sticky. A write of 1 to a sticky bit clears it. An event
-in the same core cycle as the clear sets the bit again. The sticky bits and the
-counters are cleared by the core reset only.
+SAT, GAP, REFUSED and, from release 1.4, OVERRUN are sticky. A write of 1 to a
+sticky bit clears it. An event in the same core cycle as the clear sets the bit
+again. The sticky bits and the counters are cleared by the core reset only.
+
+OVERRUN (release 1.4 and later) is set by the off-phase starts that the Block
+protocol section names, in the same core cycle as REFUSED. A STATUS write with
+wstrb[1] set clears every bit of 8 to 11 that it writes as 1, all in one core
+cycle, so OVERRUN keeps the rules above cycle for cycle. A write of 1 to bit 10
+alone can leave OVERRUN set without REFUSED, and a write of 1 to bit 11 alone
+leaves REFUSED as it is. In releases 1.0 to 1.3 bit 11 reads 0 and a write to
+it is ignored.
 
 SAT_UNITS (release 1.1 and later) tells which unit clamped. Each bit is set by
 its unit's saturation flag, and the OR of the same eight flags sets STATUS.SAT,
@@ -271,11 +289,29 @@ not probe 0x0020. Firmware written for release 1.0 sees only the new ID and
 OKAY instead of SLVERR at 0x0020.
 
 ID[3:0] is the metal revision field of release 1.3 and later. It reads 0 in a
-release built from its RTL, and each fix made in the metal and via layers alone
-raises it by one, so firmware can tell such a fix from its base by ID alone. A
-fix that changes the function changes the version in ID[31:4] as well. In
-releases 1.0 to 1.2 the four bits are constant 0 in the same way as the rest
+base layout, and each fix made in the metal and via layers alone raises it by
+one, so firmware can tell such a fix from its base by ID alone.
+ID[31:4] names the function of the base and is fixed in its base layers, so a
+metal fix can't change it, even when the fix adds function. Firmware takes the
+function from ID[31:4] and the metal revision from ID[3:0], and a later revision
+keeps the changes of the earlier ones. OVERRUN is present when ID[31:4] is
+0x0CDE011 and ID[3:0] is 1 or more. Firmware that compares all 32 bits of ID
+with 0x0CDE0110 takes release 1.4 for an unknown engine and must use this rule.
+In releases 1.0 to 1.2 the four bits are constant 0 in the same way as the rest
 of ID.
+
+.. list-table:: Metal revisions of the base 0x0CDE011
+   :header-rows: 1
+
+   * - ID[3:0]
+     - Release
+     - Change
+   * - 0
+     - 1.3
+     - the base layout with spare cells, the function of release 1.1
+   * - 1
+     - 1.4
+     - STATUS[11] OVERRUN
 
 Access rules
 ~~~~~~~~~~~~
@@ -293,8 +329,8 @@ Every access gets OKAY except these, which get SLVERR and change nothing:
   is in reset.
 
 A read of STATUS or SAT_UNITS while the core domain is in reset gets OKAY, and
-SAT_UNITS then reads 0. In release 1.0, 0x0020 is not in the table, so every
-access to it gets SLVERR.
+SAT_UNITS and the sticky bits of STATUS, OVERRUN included, then read 0. In
+release 1.0, 0x0020 is not in the table, so every access to it gets SLVERR.
 
 Writes to CTRL, OVERLAP, SCALE and SHIFT honour wstrb byte by byte.
 
@@ -319,7 +355,12 @@ that bit leaves it set. This holds for SAT_UNITS as well. A write to SAT_UNITS
 clears one core_clk cycle later than a write to STATUS that the slave takes at
 the same cfg_clk edge. The testbench needs this relation, because the cycle in
 which a clear acts can't be seen at the ports, while both registers are set in
-the same cycle.
+the same cycle. In the same way, a refused start that sets OVERRUN sets REFUSED
+in the same core cycle, and a STATUS write of 1 to both bits clears them in the
+same core cycle. For every placement of such a start against such a write, the
+two bits read the same afterwards: both clear if the start's event comes before
+the cycle in which the clear acts, and both set if it comes in that cycle or
+later.
 
 Resets
 ------
@@ -356,7 +397,11 @@ any response it had not yet given. The handshake with the core domain is
 cleared at both ends, and the core end acts on no request while the cfg reset
 is applied, so a request cleared at one end first is never taken for a new one.
 The first AXI access in the first cfg_clk cycle after the reset ends is served
-normally.
+normally. The sticky bits, SAT_UNITS and the counters live in the core domain,
+so a cfg reset alone leaves them as they are, OVERRUN included. A start refused
+while the engine waits to be idle after the reset sets REFUSED but not OVERRUN,
+whether or not ENABLE has been set again, and an off-phase start once the engine
+has been idle and has accepted a block again sets both.
 
 The 1 GHz grade
 ---------------

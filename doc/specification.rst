@@ -712,3 +712,85 @@ from the core-side registers of the existing handshake (access_wdata and its
 like), because a metal fix can add no delay cell beyond those of the islands.
 To keep such paths easy to hold, the cfg_clk tree of release 1.3 is balanced to
 core_clk's mean arrival at its registers, as in the 1 GHz grade.
+
+Release 1.4: STATUS.OVERRUN as a metal-only fix
+-----------------------------------------------
+
+REFUSED and REFUSED_COUNT count every refused block-start. In the chip the
+distributor keeps sending while firmware clears ENABLE to change the
+configuration, and after a cfg reset every start is refused until the engine has
+been idle once, so every reconfiguration sets REFUSED in all 256 engines.
+Firmware can't tell its own drains from a lost block that way. Release 1.4
+(sign-off name cde_engine_revision1) adds one sticky bit, STATUS[11] OVERRUN,
+for the refusal that does lose a block: a start while the engine is enabled and
+ready that falls off the frame phase of the blocks in flight. The change is
+made in the metal and via layers of the routed release 1.3 layout, from its
+spare cells, as metal revision 1. ``make SPARES=1 revision1-src`` applies the
+patches in ``eco/overrun/`` to the release 1.3 copy of the sources. Release
+1.3's RTL, bench and layout stay as they are.
+
+.. list-table:: OVERRUN in the RTL
+   :header-rows: 1
+
+   * - Register or net
+     - Unit
+     - Function
+   * - overrun_event
+     - u_frame
+     - start_port & start_enable & busy & ~frame_end, registered beside
+       refused_event
+   * - sticky[3]
+     - u_core_regs
+     - set by overrun_event, cleared by request_data[11] of a STATUS clear and
+       by the core reset
+   * - STATUS[11]
+     - u_regs
+     - reads sticky[3]
+   * - revision[0]
+     - u_regs.u_metal_revision
+     - u_bit0 is the high tie cell, so ID reads 0x0CDE0111
+
+The event is taken from the accept gate's own inputs in the cycle that the gate
+uses. start_enable is u_frame's enable input, ENABLE & ~settings_stale, which
+already holds the wait for idle after a cfg reset. The term is therefore the
+part of a refusal that neither ENABLE nor that wait explains: the engine is
+busy and the start is not on a frame boundary. A term taken with ENABLE alone
+would set OVERRUN for every start during the wait after a cfg reset, which is
+firmware's own doing. The term is registered once, as refused_event is, so
+overrun_event sets sticky[3] in the same core cycle in which refused_event sets
+REFUSED. Every refusal still sets REFUSED and counts in REFUSED_COUNT, so a
+start that sets OVERRUN sets REFUSED too.
+
+The clear is that of the other three sticky bits, request_data[11] under the
+same STATUS clear, acting in the same core cycle. OVERRUN thus follows the
+sticky rules of SAT, GAP and REFUSED cycle for cycle. An event in the cycle in
+which the clear acts leaves the bit set, a cfg reset leaves it alone, the core
+reset clears it, and a write to STATUS while the core domain is in reset gets
+SLVERR while a read returns 0 in bit 11. Firmware that writes 1 to bit 10 alone
+can leave OVERRUN set without REFUSED.
+
+The release 1.3 section asks a metal fix to take cfg-side values into the core
+only from the handshake's core-side registers (access_wdata and its like). That
+rule was set for cfg_clk arriving 140 ps before core_clk at the fast corner.
+Release 1.3 balanced the two trees, so the path from request_data[11] to
+sticky[3] has the hold of the request_data[10:8] paths that the base already
+closes, and the rule is lifted for it. Its hold at the fast corner is shown with
+the fix. A clear through access_wdata would act one core cycle after REFUSED's,
+and an off-phase start whose event fell in the cycle in which the STATUS clear
+acts would leave REFUSED set and OVERRUN clear, so the lost block would go
+unreported.
+
+ID reads 0x0CDE0111. ID[31:4] keeps naming the function of the base (that of
+release 1.1) because those bits are fixed in the base layers, and the metal
+revision in ID[3:0] tells what each fix adds. Firmware takes the function from
+ID[31:4] and the revision from ID[3:0], so OVERRUN is present when ID[31:4] is
+0x0CDE011 and ID[3:0] is 1 or more. The revisions and their changes are listed
+with the register map in ``doc/interface.rst``. Apart from ID, firmware of
+release 1.3 sees no change unless a start overruns, since bit 11 reads 0 in
+releases 1.0 to 1.3 and a write to it is ignored.
+
+The model computes only the data path, and its flags are SAT, GAP and
+SAT_UNITS, so it needs no change. The release 1.3 bench runs on the patched
+RTL with ID 0x0CDE0111 expected and OVERRUN in its register model, and its test
+overrun holds the cases of this section. Its runs are listed in
+``eco/overrun/runs.txt``.

@@ -132,6 +132,7 @@ module tb_xcheck;
   int register_count;
   logic [31:0] scale_default;
   logic [31:0] shift_default;
+  logic [31:0] revision;
 
   initial begin
     // Resets start unknown with the clocks running, so that a gated flop
@@ -162,8 +163,12 @@ module tb_xcheck;
       $error("xcheck: missing plusargs");
       $finish;
     end
-    // +sat_units: the release 1.1 map, with SAT_UNITS and ID version 1.1
+    // +sat_units: the release 1.1 map, with SAT_UNITS and ID version 1.1;
+    // +revision=N: a metal revision in ID[3:0]
     registers[0] = '{"ID", 16'h0000, $test$plusargs("sat_units") ? 32'h0CDE_0110 : 32'h0CDE_0100};
+    if ($value$plusargs("revision=%h", revision)) begin
+      registers[0].value[3:0] = revision[3:0];
+    end
     registers[1] = '{"CTRL", 16'h0004, 32'h0};
     registers[2] = '{"STATUS", 16'h0008, 32'h1};
     registers[3] = '{"OVERLAP", 16'h000C, 32'd1024};
