@@ -188,42 +188,76 @@ picture-route: $(RESULTS)/6_final.gds
 	  LIBS_TECH_LEF=$(LIBS_TECH_LEF) LIBS_CELL_LEF=$(LIBS_CELL_LEF) LIBS_EXTRA_LEF=$(LIBS_EXTRA_LEF) \
 	  LIBS_MACRO_LEF=$(LIBS_MACRO_LEF) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/scripts/picture.tcl
 
-# Every stage from a clean build to GDS, release 1.0 and the release 1.1 ECO
-# on it, then release 1.2, the 1 GHz grade, and release 1.3 with its spares
-# and the trial of the metal-fix stage, each with its whole sign-off and our
-# own checks, and last the hand-off views of every release, whose files
-# must match the SHA-256 tables of the release notes. The checks run even when a
-# sign-off fails, and any failure fails the target. SIGNOFF_FLAGS (--release)
-# apply to every release.
+# Every stage from a clean build to GDS for every release, each with its whole
+# sign-off and our own checks, and last the comparison of every release's
+# views and final DEF with the SHA-256 tables of its notes. Three chains of
+# releases that share no stage run side by side: 1.0 and the 1.1 ECO on it,
+# the 1 GHz grade, and 1.3 with the 1.4 metal fix on it. Each layout runs at
+# THREADS threads, and the whole sign-off runs take turns through one lock,
+# so only one runs at a time. The grade's and 1.3's views are compared with
+# the abstracts of 1.0 and 1.1, so the first chain writes those first and
+# the others wait for its mark. The checks run even when a sign-off fails,
+# and any failure fails the target. SIGNOFF_FLAGS (--release) apply to
+# every release.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_SAT_OUT ?= $(BUILD)/signoff_sat
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# $(call signoff_level,CONFIG,OUT,FLAGS) runs one whole sign-off in its turn
+signoff_level = flock $(BUILD)/signoff.lock signoff run $(1) $(3) --out $(2) > $(2).log 2>&1 || status=1; tail -40 $(2).log;
+BASE_VIEWS_MARK := $(BUILD)/base_views.mark
+# waits up to two hours for the views of 1.0 and 1.1
+wait_base_views = for minute in $$(seq 120); do test -e $(BASE_VIEWS_MARK) && break; sleep 60; done; \
+  grep -q "^written" $(BASE_VIEWS_MARK) || { echo "the views of releases 1.0 and 1.1 are missing"; status=1; };
+RELEASE_CHAINS := release-1-0-1-1 release-1-2 release-1-3-1-4
+.PHONY: $(RELEASE_CHAINS)
 signoff:
 	$(MAKE) clean
-	$(MAKE) final
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_full.log 2>&1 || status=1; \
-	tail -40 $(BUILD)/signoff_full.log; \
-	$(MAKE) check checks || status=1; \
-	$(MAKE) eco-final eco-synth eco-cases eco-patch-size || status=1; \
-	signoff run signoff/cde_engine_sat.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_SAT_OUT) > $(BUILD)/signoff_sat.log 2>&1 || status=1; \
-	tail -40 $(BUILD)/signoff_sat.log; \
-	$(MAKE) eco-checks eco-bench || status=1; \
-	$(MAKE) GRADE=1g final || status=1; \
-	signoff run signoff/cde_engine_1g.toml $(GRADE_SIGNOFF_FLAGS) --out $(BUILD)/signoff_1g > $(BUILD)/signoff_1g.log 2>&1 || status=1; \
-	tail -40 $(BUILD)/signoff_1g.log; \
-	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
-	$(MAKE) SPARES=1 final || status=1; \
-	signoff run signoff/cde_engine_spares.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_spares > $(BUILD)/signoff_spares.log 2>&1 || status=1; \
-	tail -40 $(BUILD)/signoff_spares.log; \
-	$(MAKE) SPARES=1 check checks margins spare-check spare-check-bad spares-doc-check spares-pins-check || status=1; \
-	$(MAKE) SPARES=1 metal-fix metal-fix-signoff metal-fix-bad || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) eco-handoff || status=1; \
-	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
-	$(MAKE) SPARES=1 handoff handoff-bad || status=1; \
+	$(MAKE) libs eco-src eco-cases
+	$(MAKE) GRADE=1g grade-src
+	$(MAKE) SPARES=1 spares-src revision1-src
+	status=0; pids=""; \
+	for chain in $(RELEASE_CHAINS); do \
+	  $(MAKE) --no-print-directory $$chain > $(BUILD)/$$chain.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for chain in $(RELEASE_CHAINS); do echo "===== $$chain"; cat $(BUILD)/$$chain.log; done; \
+	$(MAKE) SPARES=1 spares-pins-check || status=1; \
 	$(MAKE) release-sums release-sums-bad || status=1; \
+	exit $$status
+
+release-1-0-1-1:
+	status=0; rm -f $(BASE_VIEWS_MARK); \
+	{ $(MAKE) final && $(MAKE) handoff && $(MAKE) eco-final && $(MAKE) eco-handoff && echo written > $(BASE_VIEWS_MARK); } \
+	  || { echo failed > $(BASE_VIEWS_MARK); status=1; }; \
+	$(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) \
+	$(MAKE) check checks || status=1; \
+	$(MAKE) eco-synth eco-cases eco-patch-size || status=1; \
+	$(call signoff_level,signoff/cde_engine_sat.toml,$(SIGNOFF_SAT_OUT),$(SIGNOFF_FLAGS)) \
+	$(MAKE) eco-checks eco-bench || status=1; \
+	exit $$status
+
+release-1-2:
+	status=0; \
+	$(MAKE) GRADE=1g final || status=1; \
+	$(call signoff_level,signoff/cde_engine_1g.toml,$(BUILD)/signoff_1g,$(GRADE_SIGNOFF_FLAGS)) \
+	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
+	$(wait_base_views) \
+	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
+	exit $$status
+
+release-1-3-1-4:
+	status=0; \
+	$(MAKE) SPARES=1 final || status=1; \
+	$(call signoff_level,signoff/cde_engine_spares.toml,$(BUILD)/signoff_spares,$(SIGNOFF_FLAGS)) \
+	$(MAKE) SPARES=1 check checks margins spare-check spare-check-bad || status=1; \
+	$(MAKE) SPARES=1 metal-fix metal-fix-signoff metal-fix-bad || status=1; \
+	$(MAKE) SPARES=1 revision1-final revision1-synth || status=1; \
+	$(call signoff_level,signoff/cde_engine_revision1.toml,$(BUILD)/signoff_revision1,$(SIGNOFF_FLAGS)) \
+	$(MAKE) SPARES=1 $(REVISION1_CHECKS) || status=1; \
+	$(wait_base_views) \
+	$(MAKE) SPARES=1 handoff handoff-bad || status=1; \
+	$(MAKE) SPARES=1 $(REVISION1_HANDOFF) || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -284,7 +318,8 @@ picture: $(RESULTS)/3_place.odb
 # Everything that CI runs: sign-off's source checks, the unit benches, the
 # broken RTL copies, the mutant proofs, the random-start run, the release 1.1
 # and 1 GHz grade patches with their sign-off source checks and the grade's
-# unit and refusal benches, beside the layouts of release 1.0 and of the
+# unit and refusal benches, the release 1.4 patch with its bench and the
+# bench's broken copies, beside the layouts of release 1.0 and of the
 # grade through placement, each with its own checks, the reset path check,
 # the equivalence check and sign-off's early checks, and release 1.3's
 # placement with its floorplan, reset path and spare checks
@@ -292,13 +327,15 @@ ci:
 	mkdir -p $(BUILD)
 	$(MAKE) eco-src eco-cases
 	$(MAKE) GRADE=1g grade-src
-	$(MAKE) SPARES=1 spares-src
+	$(MAKE) SPARES=1 spares-src revision1-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
 	{ signoff run signoff/cde_engine_sat.toml --only lock,design,bench --out $(BUILD)/signoff_sat_ci -j 3 \
 	  && signoff run signoff/cde_engine_1g.toml --only lock,design,bench --out $(BUILD)/signoff_1g_ci -j 3 \
 	  && signoff run signoff/cde_engine_spares.toml --only lock,design,bench --out $(BUILD)/signoff_spares_ci -j 3 \
+	  && signoff run signoff/cde_engine_revision1.toml --only lock,design,bench --out $(BUILD)/signoff_revision1_ci -j 3 \
+	  && $(MAKE) SPARES=1 revision1-bench revision1-bench-bad \
 	  && $(MAKE) GRADE=1g grade-unit grade-refusal grade-refusal-bad grade-random-start; } \
 	  > $(BUILD)/release_checks_ci.log 2>&1 & release_checks=$$!; \
 	$(MAKE) GRADE=1g place check check-bad reset-paths equiv early > $(BUILD)/grade_layout_ci.log 2>&1 & grade_layout=$$!; \
@@ -316,11 +353,13 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv $(BUILD)/eco $(BUILD)/grade $(BUILD)/spares
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/check $(BUILD)/equiv $(BUILD)/eco $(BUILD)/grade $(BUILD)/spares \
+	  $(BUILD)/revision1
 include checks.mk
 include handoff.mk
 include eco.mk
 include grade.mk
+include revision1.mk
 include spares.mk
 include spares_checks.mk
 include metal_fix.mk

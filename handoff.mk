@@ -27,6 +27,60 @@ RELEASE_LEF_CHECK = echo "== LEF against release 1.0's: size, pin edges and orde
   $(call LEF_COMPARE,$(HANDOFF)/cde_engine.lef,$(HANDOFF_LOGS)/lef_against_1_0.txt) \
   > $(HANDOFF_LOGS)/compare_lef.log 2>&1 || failed="$$failed lef-compare"; \
   cat $(HANDOFF_LOGS)/compare_lef.log;
+# Release 1.4 is a metal fix of release 1.3, and make SPARES=1
+# revision1-handoff gives its fix file as HANDOFF_FIX. Its pin table must
+# equal doc/pin_order.rst, and its abstract must equal release 1.3's pin by
+# pin. The Vt tables count the spares that the fix uses apart from those
+# left, and the Liberty model's session is held to the slow corner alone.
+else ifneq ($(HANDOFF_FIX),)
+HANDOFF := $(BUILD)/handoff_revision1
+HANDOFF_BAD := $(BUILD)/handoff_revision1_bad
+HANDOFF_RUN = the release 1.4 metal fix that make SPARES=1 revision1-final builds
+VT_DOC ?= doc/vt_mix_revision1.rst
+HANDOFF_TARGET ?= SPARES=1 revision1-handoff
+TABLES_TARGET ?= SPARES=1 revision1-handoff-tables
+PIN_TABLE_ARGS = --fixed doc/pin_order.rst --target "$(HANDOFF_TARGET)"
+PIN_DOC :=
+FROZEN_CONFIG := flow/config.mk
+RELEASE_LEF := $(BUILD)/handoff_spares/cde_engine.lef
+LEF_COMPARE = python3 signoff/scripts/compare_lef.py $(1) --reference $(RELEASE_LEF) --exact \
+  --name "release 1.4" --reference-name "release 1.3" --output $(2)
+PIN_BAD_KINDS := def_pin def_order def_edge
+NETLIST_BAD_KINDS := netlist_function netlist_regs
+RELEASE_LEF_BAD_KINDS := lef_swap lef_edge lef_shift lef_layer
+RELEASE_LEF_CHECK = echo "== LEF against release 1.3's: size, and every pin's layer and rectangle"; \
+  $(call LEF_COMPARE,$(HANDOFF)/cde_engine.lef,$(HANDOFF_LOGS)/lef_against_1_3.txt) \
+  > $(HANDOFF_LOGS)/compare_lef.log 2>&1 || failed="$$failed lef-compare"; \
+  cat $(HANDOFF_LOGS)/compare_lef.log;
+MASTERS_ENV = MASTERS_OUT=$(HANDOFF_MASTERS) INSTANCES_OUT=$(HANDOFF_INSTANCES)
+VT_APART = --apart "spare cells=spare_*" --used $(HANDOFF_FIX) --instances "final layout=$(HANDOFF_INSTANCES)"
+# The fix's registers stand in spare flops, which the equivalence check of
+# the netlist pairs with the RTL's by this table
+HANDOFF_REGISTERS := $(basename $(HANDOFF_FIX))_registers.txt
+# and that pairing must fail with the spare flops swapped between registers
+REGISTERS_BAD_CASE = awk '/^[^\#]/ && NF == 2 { name[++n] = $$1; flop[n] = $$2 } \
+  END { for (i = 1; i <= n; i++) print name[i], flop[i % n + 1] }' $(HANDOFF_REGISTERS) > $(HANDOFF_BAD)/registers_swapped.txt; \
+  expect_fail registers_swapped env RTL_FILES="$(RTL_FILES)" LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+    EQUIV_REGISTERS=$(HANDOFF_BAD)/registers_swapped.txt \
+    $(EQUIV_RUN) $(BUILD)/equiv/$(FLOW_VARIANT)_bad $(HANDOFF)/cde_engine.v $(SYNTH_DIR)/stages $(ROTATORS) $(THREADS);
+VT_PREAMBLE = Cells of the hand-off netlist and of the final layout database of $(HANDOFF_RUN), by threshold \
+  voltage. The spare cells (instances spare_*) are left out of the first table of each and counted in two of \
+  their own: those that the fix file $(HANDOFF_FIX) names, which the fix uses, and those left for later fixes. \
+  The layout counts taps, decap and fill, which the netlist leaves out. make $(HANDOFF_TARGET) fails while these \
+  tables differ from the final layout, and make $(TABLES_TARGET) writes them again.
+# The model must come from a session that read the SS libraries alone: with
+# several corners loaded, a model of one corner can take arcs of another.
+LIBERTY_SESSION = python3 signoff/scripts/liberty_session.py $(1) $(2) --libs $(LIBS_SS) $(LIBS_MACRO) \
+  --voltage 0.63 --temperature 100
+LIBERTY_SESSION_CHECK = echo "== Liberty model written with the SS corner alone"; \
+  $(call LIBERTY_SESSION,$(HANDOFF_LOGS)/liberty.log,$(HANDOFF)/cde_engine_ss.lib) \
+  > $(HANDOFF_LOGS)/liberty_session.log 2>&1 || failed="$$failed liberty-session"; \
+  cat $(HANDOFF_LOGS)/liberty_session.log;
+LIBERTY_SESSION_BAD = awk -v lib=$(firstword $(LIBS_FF)) '{ print } /^read .*_SS_.*\.lib/ && !done { print "read " lib; done = 1 }' \
+  $(HANDOFF_LOGS)/liberty.log > $(HANDOFF_BAD)/liberty_fast.log || exit 1; \
+  expect_fail liberty_fast_corner $(call LIBERTY_SESSION,$(HANDOFF_BAD)/liberty_fast.log,$(HANDOFF)/cde_engine_ss.lib); \
+  sed 's/^\(\s*nom_voltage\s*:\s*\).*;/\10.77;/' $(HANDOFF)/cde_engine_ss.lib > $(HANDOFF_BAD)/liberty_voltage.lib || exit 1; \
+  expect_fail liberty_voltage $(call LIBERTY_SESSION,$(HANDOFF_LOGS)/liberty.log,$(HANDOFF_BAD)/liberty_voltage.lib);
 # Release 1.3 replaces release 1.1 in the same slot, so its pin table must
 # equal doc/pin_order.rst offsets included, and its abstract must have the
 # size of release 1.1's and every signal pin on the same layer with the same
@@ -96,7 +150,7 @@ VT_PREAMBLE ?= Cells of the hand-off netlist and of the final layout database of
 
 # Constraints of each mode, as MODE:FILE
 HANDOFF_SDCS = func:$(FUNC_SDC) shift:sdc/cde_engine_shift.sdc
-HANDOFF_CHECKS := $(if $(RELEASE_LEF),9,8)
+HANDOFF_CHECKS := $(if $(LIBERTY_SESSION_CHECK),10,$(if $(RELEASE_LEF),9,8))
 
 .PHONY: handoff handoff-views handoff-check handoff-tables handoff-bad
 
@@ -202,8 +256,9 @@ handoff-check:
 	  tclsh signoff/scripts/check_liberty.tcl $(HANDOFF_LOGS)/ports_flat.txt $(HANDOFF_LOGS)/ports_model.txt \
 	    $(HANDOFF_LOGS)/check_liberty.txt || failed="$$failed liberty"; \
 	fi; \
+	$(LIBERTY_SESSION_CHECK) \
 	echo "== Netlist equivalent to the RTL"; \
-	RTL_FILES="$(RTL_FILES)" LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	RTL_FILES="$(RTL_FILES)" LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" EQUIV_REGISTERS=$(HANDOFF_REGISTERS) \
 	  $(EQUIV_RUN) $(BUILD)/equiv/$(FLOW_VARIANT)_final $(HANDOFF)/cde_engine.v $(SYNTH_DIR)/stages $(ROTATORS) $(THREADS) \
 	  > $(HANDOFF_LOGS)/equiv.log 2>&1 \
 	  && echo "netlist: $(HANDOFF)/cde_engine.v equals the RTL ($(HANDOFF_LOGS)/equiv.log)" \
@@ -274,6 +329,7 @@ handoff-bad:
 	for kind in no_parasitics liberty_clock; do \
 	  expect_fail $$kind check_model $$kind; \
 	done; \
+	$(LIBERTY_SESSION_BAD) \
 	python3 tests/cases/handoff_bad/make_bad.py sdc_case $(HANDOFF)/cde_engine_func.sdc $(HANDOFF_BAD)/sdc_case.sdc || exit 1; \
 	check_sdc() { \
 	  NETLIST=$(HANDOFF)/cde_engine.v SPEF=$(HANDOFF)/cde_engine.spef SDC_FILE=$(HANDOFF_BAD)/$$1.sdc \
@@ -292,8 +348,10 @@ handoff-bad:
 	for kind in $(NETLIST_BAD_KINDS); do \
 	  python3 tests/cases/handoff_bad/make_bad.py $$kind $(HANDOFF)/cde_engine.v $(HANDOFF_BAD)/$$kind.v || exit 1; \
 	  expect_fail $$kind env RTL_FILES="$(RTL_FILES)" LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	    EQUIV_REGISTERS=$(HANDOFF_REGISTERS) \
 	    $(EQUIV_RUN) $(BUILD)/equiv/$(FLOW_VARIANT)_bad $(HANDOFF_BAD)/$$kind.v $(SYNTH_DIR)/stages $(ROTATORS) $(THREADS); \
 	done; \
+	$(REGISTERS_BAD_CASE) \
 	for kind in gds_slvt gds_sram gds_outline; do \
 	  $(PYTHON_EXE) tests/cases/handoff_bad/make_bad.py $$kind $(HANDOFF)/cde_engine.gds $(HANDOFF_BAD)/$$kind.gds || exit 1; \
 	  expect_fail $$kind $(PYTHON_EXE) signoff/scripts/check_gds.py $(HANDOFF_BAD)/$$kind.gds --def $(HANDOFF_DEF) \
@@ -306,8 +364,9 @@ handoff-bad:
 
 # Views and final DEF of each release against the SHA-256 tables of its
 # notes, from the views of the last make handoff, eco-handoff, GRADE=1g
-# handoff and SPARES=1 handoff. The bad case holds release 1.0's views to the
-# grade's notes.
+# handoff, SPARES=1 handoff and SPARES=1 revision1-handoff. Release 1.4
+# joins once REVISION1_NOTES names its notes. The bad case holds release
+# 1.0's views to the grade's notes.
 RELEASE_VIEWS := cde_engine.gds cde_engine.lef cde_engine.v cde_engine_ss.lib cde_engine.spef \
   cde_engine_func.sdc cde_engine_shift.sdc vt_mix.rst pin_order.rst
 RELEASE_FILES = $(foreach view,$(RELEASE_VIEWS),$(view)=$(1)/$(view)) 6_final.def=$(FLOW_WORK)/results/asap7/cde_engine/$(2)/6_final.def
@@ -318,6 +377,8 @@ release-sums:
 	python3 signoff/scripts/release_sums.py doc/release_1_1.rst $(call RELEASE_FILES,$(BUILD)/handoff_sat,sat_units) || status=1; \
 	python3 signoff/scripts/release_sums.py doc/release_1_2.rst $(call RELEASE_FILES,$(BUILD)/handoff_1g,grade1g) || status=1; \
 	python3 signoff/scripts/release_sums.py doc/release_1_3.rst $(call RELEASE_FILES,$(BUILD)/handoff_spares,spares) || status=1; \
+	$(if $(REVISION1_NOTES),python3 signoff/scripts/release_sums.py $(REVISION1_NOTES) \
+	  $(call RELEASE_FILES,$(BUILD)/handoff_revision1,revision1) || status=1,echo "release sums: release 1.4 left out, REVISION1_NOTES names no notes yet"); \
 	exit $$status
 release-sums-bad:
 	if python3 signoff/scripts/release_sums.py doc/release_1_2.rst $(call RELEASE_FILES,$(BUILD)/handoff,rotators1) \

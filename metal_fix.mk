@@ -51,13 +51,15 @@ metal-fix-signoff: $(METAL_FIX_RESULTS)/6_final.gds
 	exit $$status
 
 # The fix must stop on a change that is not a connection change, on a net
-# left with two drivers and on a name that the start lacks; and sign-off's
-# frozen check must fail a copy of the fixed layout with one cell moved, one
-# added and a piece of M8 added.
+# left with two drivers, on a name that the start lacks, on a new net named
+# as one that the start has, on a spare output that drives nothing and on a
+# spare input left open; and sign-off's frozen check must fail a copy of the
+# fixed layout with one cell moved, one added and a piece of M8 added.
 METAL_FIX_BAD_DIR := $(BUILD)/check/$(METAL_FIX_VARIANT)_bad
 metal-fix-bad: $(METAL_FIX_RESULTS)/6_final.gds
 	rm -rf $(METAL_FIX_BAD_DIR) && mkdir -p $(METAL_FIX_BAD_DIR)
-	for case in "forbidden_edit:is not a connection change" "two_drivers:would have 2 drivers" "missing_net:no net"; do \
+	for case in "forbidden_edit:is not a connection change" "two_drivers:would have 2 drivers" "missing_net:no net" \
+	  "net_collision:already exists in the start database" "open_output:driving nothing" "open_input:would be left open"; do \
 	  name=$${case%%:*}; expect=$${case#*:}; \
 	  if $(METAL_FIX_ENV) FIX_FILE=tests/metal_fix_bad/$$name.txt RESULTS=$(abspath $(METAL_FIX_BAD_DIR)) \
 	    REPORTS=$(abspath $(METAL_FIX_BAD_DIR)) $(LAYOUT_BATCH) flow/metal_fix.tcl > $(METAL_FIX_BAD_DIR)/$$name.log 2>&1; then \

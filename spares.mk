@@ -14,15 +14,17 @@ $(SPARES_SRC)/design.json: $(ECO_SRC)/cases.stamp $(SPARES_PATCHES) spares/spare
 	python3 spares/spares_design.py $(ECO_SRC)/design.json $@ $(ECO_SRC) $(SPARES_SRC)
 
 # doc/spares.rst from the final layout, with the largest distance that the
-# spare check measured there; spares-doc-check holds the committed copy to it
+# spare check measured there and the spares that release 1.4's fix uses;
+# spares-doc-check holds the committed copy to it
 SPARES_DOC = python3 flow/scripts/spares_doc.py $(RESULTS)/6_final.def \
   --lef $(LIBS_TECH_LEF) $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(LIBS_MACRO_LEF) \
   --plan $(RESULTS)/floorplan_plan.tcl --config $(FLOW_CONFIG) \
-  --distance $$(sed -n 's/^ok distance: largest \([0-9.]*\) um.*/\1/p' $(CHECKS)/spares/6_final.log)
+  --distance $$(sed -n 's/^ok distance: largest \([0-9.]*\) um.*/\1/p' $(CHECKS)/spares/6_final.log) \
+  --fix $(REVISION1_FIX) --fixed-def $(REVISION1_RESULTS)/6_final.def --release 1.4
 .PHONY: spares-doc spares-doc-check picture-spares
-spares-doc: spare-check
+spares-doc: spare-check $(REVISION1_RESULTS)/6_final.gds
 	$(SPARES_DOC) --output doc/spares.rst
-spares-doc-check: spare-check
+spares-doc-check: spare-check $(REVISION1_RESULTS)/6_final.gds
 	$(SPARES_DOC) --output $(CHECKS)/spares.rst --against doc/spares.rst
 	sed 's/^     - 1 on u_gate_fft_col$$/     - 1 on core_clk/' doc/spares.rst > $(CHECKS)/spares_bad.rst
 	if $(SPARES_DOC) --output $(CHECKS)/spares.rst --against $(CHECKS)/spares_bad.rst > $(CHECKS)/spares_bad.log; then \

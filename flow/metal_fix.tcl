@@ -72,8 +72,20 @@ proc find_net {where name} {
   return $net
 }
 
-# Fix file: every name is looked up in the start database before any edit
+# Fix file: every name is looked up in the start database before any edit.
+# A net that the fix creates must be declared before its first use, under a
+# name that the start lacks.
+proc existing_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [escaped $name]]
+  }
+  return $net
+}
+
 set edits {}
+set new_nets {}
 set fix [open $::env(FIX_FILE)]
 set number 0
 while {[gets $fix line] >= 0} {
@@ -84,10 +96,28 @@ while {[gets $fix line] >= 0} {
   }
   set where "[file tail $::env(FIX_FILE)] line $number"
   lassign $words verb inst_name pin_name net_name
-  if {$verb eq "disconnect" && [llength $words] == 3} {
-    lappend edits [list $where disconnect [find_pin $where $inst_name $pin_name] NULL]
+  if {$verb eq "net" && [llength $words] == 2} {
+    set net_name $inst_name
+    if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $net_name]} {
+      stop "$where: new net $net_name must be a plain name (letters, digits, underscores)"
+    }
+    if {[existing_net $net_name] ne "NULL"} {
+      stop "$where: new net $net_name already exists in the start database"
+    }
+    if {$net_name in $new_nets} {
+      stop "$where: new net $net_name is declared twice"
+    }
+    lappend new_nets $net_name
+    lappend edits [list $where net NULL NULL $net_name]
+  } elseif {$verb eq "disconnect" && [llength $words] == 3} {
+    lappend edits [list $where disconnect [find_pin $where $inst_name $pin_name] NULL {}]
   } elseif {$verb eq "connect" && [llength $words] == 4} {
-    lappend edits [list $where connect [find_pin $where $inst_name $pin_name] [find_net $where $net_name]]
+    set iterm [find_pin $where $inst_name $pin_name]
+    if {$net_name in $new_nets} {
+      lappend edits [list $where connect $iterm NULL $net_name]
+    } else {
+      lappend edits [list $where connect $iterm [find_net $where $net_name] {}]
+    }
   } else {
     stop "$where: \"[string trim $line]\" is not a connection change (disconnect INST PIN, or connect INST PIN NET)"
   }
@@ -96,7 +126,7 @@ close $fix
 if {[llength $edits] == 0} {
   stop "$::env(FIX_FILE) holds no change"
 }
-puts "Fix file [file tail $::env(FIX_FILE)]: [llength $edits] changes"
+puts "Fix file [file tail $::env(FIX_FILE)]: [llength $edits] changes[expr {[llength $new_nets] ? ", [llength $new_nets] of them new nets" : ""}]"
 
 # Cells and wires before the edits
 proc cell_places {block} {
@@ -169,6 +199,9 @@ proc extract {spef} {
 set touched_before {}
 foreach edit $edits {
   lassign $edit where verb iterm net
+  if {$verb eq "net"} {
+    continue
+  }
   foreach one [list [$iterm getNet] $net] {
     if {$one ne "NULL" && $one ni $touched_before} {
       lappend touched_before $one
@@ -182,8 +215,24 @@ report_fix_paths "Before" $touched_before
 # to change their pins while they are, so each edit lifts it and puts it back.
 global_route -start_incremental
 set touched [dict create]
+set created [dict create]
+set opened {}
+set driven {}
 foreach edit $edits {
-  lassign $edit where verb iterm net
+  lassign $edit where verb iterm net new_name
+  if {$verb eq "net"} {
+    set net [odb::dbNet_create $block $new_name]
+    if {$net eq "NULL"} {
+      stop "$where: the database refused new net $new_name"
+    }
+    dict set created $new_name $net
+    dict set touched $new_name $net
+    puts "Created net $new_name"
+    continue
+  }
+  if {$new_name ne ""} {
+    set net [dict get $created $new_name]
+  }
   set name [pin_name $iterm]
   set old [$iterm getNet]
   set held {}
@@ -199,6 +248,9 @@ foreach edit $edits {
     }
     $iterm disconnect
     dict set touched [$old getName] $old
+    if {[$iterm isInputSignal]} {
+      lappend opened $iterm
+    }
     puts "Disconnected $name from [$old getName]"
   } else {
     if {$old ne "NULL"} {
@@ -206,6 +258,9 @@ foreach edit $edits {
     }
     $iterm connect $net
     dict set touched [$net getName] $net
+    if {[$iterm isOutputSignal]} {
+      lappend driven $net
+    }
     puts "Connected $name to [$net getName]"
   }
   foreach {object value} $held {
@@ -213,7 +268,8 @@ foreach edit $edits {
   }
 }
 
-# One driver on every net that has loads
+# One driver on every net that has loads; every new net and every net that
+# the fix gave a driver has a load; no input that the fix opened stays open
 dict for {name net} $touched {
   set drivers {}
   set loads {}
@@ -237,7 +293,15 @@ dict for {name net} $touched {
   if {[llength $drivers] == 0 && [llength $loads] > 0} {
     stop "$name would have loads and no driver: [join $loads {, }]"
   }
+  if {[llength $loads] == 0 && ([dict exists $created $name] || $net in $driven)} {
+    stop "$name would have [expr {[llength $drivers] ? "[lindex $drivers 0] driving nothing" : "no driver and no load"}]"
+  }
   puts "Net $name: [expr {[llength $drivers] ? [lindex $drivers 0] : "no driver"}] to [expr {[llength $loads] ? [join $loads {, }] : "no load"}]"
+}
+foreach iterm $opened {
+  if {[$iterm getNet] eq "NULL"} {
+    stop "input [pin_name $iterm] would be left open"
+  }
 }
 
 # Routing of the changed nets
@@ -307,7 +371,7 @@ foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_
     incr neighbours
   }
 }
-puts "Metal fix: [llength $edits] changes on [dict size $touched] nets, $rerouted nets rerouted ($neighbours neighbours)"
+puts "Metal fix: [llength $edits] changes on [dict size $touched] nets[expr {[dict size $created] ? " ([dict size $created] new)" : ""}], $rerouted nets rerouted ($neighbours neighbours)"
 
 write_db $::env(RESULTS)/6_1_fill.odb
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare islands and the metal revision field of a placed or routed DEF, against the plan."""
+"""Spare islands and the metal revision field of a placed or routed DEF, against the plan, and with a metal fix's
+fix file the spares that it uses."""
 
 import argparse
 import re
@@ -350,6 +351,55 @@ def read_column_gates(path):
     return found.group(1).split()
 
 
+# Fix file of the metal-fix stage (flow/metal_fix.tcl)
+
+class Fix:
+    """Connection changes of a fix file. A net is given by name, or as INST/PIN for the net on that pin before
+    the fix, and a new net is declared by name before its first use. Names are as the file gives them, bus
+    brackets unescaped."""
+
+    def __init__(self, path):
+        self.path = path
+        self.connected = {}
+        self.disconnected = set()
+        self.instances = set()
+        self.new_nets = set()
+        self.changes = 0
+        for number, line in enumerate(read_text(path, "fix file").splitlines(), 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "net" and len(words) == 2:
+                self.new_nets.add(words[1])
+                self.changes += 1
+                continue
+            if words[0] == "disconnect" and len(words) == 3:
+                self.disconnected.add((words[1], words[2]))
+            elif words[0] == "connect" and len(words) == 4:
+                if (words[1], words[2]) in self.connected:
+                    raise InputError(f"{path} line {number}: {words[1]}/{words[2]} is connected twice")
+                self.connected[(words[1], words[2])] = words[3]
+                if "/" in words[3]:
+                    self.instances.add(words[3].rsplit("/", 1)[0])
+            else:
+                raise InputError(f"{path} line {number}: \"{line.strip()}\" is not a connection change "
+                                 f"(net NAME, disconnect INST PIN, or connect INST PIN NET)")
+            self.instances.add(words[1])
+            self.changes += 1
+        if not self.changes:
+            raise InputError(f"{path} holds no change")
+
+    def net_given(self, design, instance, pin):
+        """Name of the net that the file puts a pin on, or None where the pin that names it moved as well."""
+        given = self.connected[(instance, pin)]
+        if "/" not in given or given in self.new_nets:
+            return given
+        source = tuple(given.rsplit("/", 1))
+        if source in self.connected or source in self.disconnected:
+            return None
+        return design.net_of.get(source)
+
+
 # Geometry
 
 def inside(box, region, tolerance=1e-6):
@@ -551,7 +601,7 @@ class Item:
             print(f"  {text}")
 
 
-def check_mix(design, islands, found):
+def check_mix(design, islands, found, used=None):
     item = Item("count and mix")
     expected = {}
     for island in islands:
@@ -614,6 +664,24 @@ def check_mix(design, islands, found):
     for region in sorted(regions, key=lambda text: (text == "band", text)):
         count, cells = regions[region]
         item.figures.append(f"{region}: {count} islands, {cells} cells")
+    if used is not None:
+        names = sorted({island.name for island in used.values()})
+        item.figures.append(f"cells used by the fix: {len(used)} ({', '.join(names) or 'no island'}); "
+                            f"used and left by island:")
+        for island in islands:
+            left = defaultdict(int)
+            taken = []
+            for name, (role, base) in island.cells.items():
+                if name in used:
+                    taken.append(name[len(f"spare_{island.name}_"):])
+                elif name in found and role != "tie":
+                    left[role] += 1
+            text = f"{island.name} ({island.region_name}): {len(taken)} used"
+            if taken:
+                text += f" ({', '.join(taken)})"
+            counts = [f"{left[role]} {noun}{'' if left[role] == 1 else 's'}"
+                      for role, noun in (("gate", "gate"), ("delay", "delay cell"), ("flop", "flop"))]
+            item.figures.append(f"{text}, left {', '.join(counts)}")
     return item
 
 
@@ -665,13 +733,13 @@ def check_distance(design, found, limit):
     return item
 
 
-def check_tied_inputs(design, islands, found):
+def check_tied_inputs(design, islands, found, used=None):
     item = Item("tied inputs")
     pins = 0
     for island in islands:
         ties = {name for name in island.names("tie") if name in found}
         for name, (role, base) in island.cells.items():
-            if name not in found or role == "tie":
+            if name not in found or role == "tie" or used and name in used:
                 continue
             master = design.master(name)
             inputs = master.signal_pins("INPUT") if role in ("gate", "delay") else ["D"]
@@ -695,15 +763,17 @@ def check_tied_inputs(design, islands, found):
     if pins == 0:
         item.fail("no spare input to check")
     item.summary = f"{pins} inputs of spare gates, delay cells and flop D pins on their island's ties"
+    if used is not None:
+        item.summary = f"{pins} inputs of unused spare gates, delay cells and flop D pins on their island's ties"
     return item
 
 
-def check_open_outputs(design, islands, found):
+def check_open_outputs(design, islands, found, used=None):
     item = Item("open outputs")
     pins = 0
     for island in islands:
         for name, (role, base) in island.cells.items():
-            if name not in found or role not in ("gate", "delay"):
+            if name not in found or role not in ("gate", "delay") or used and name in used:
                 continue
             for pin in design.master(name).signal_pins("OUTPUT"):
                 pins += 1
@@ -717,10 +787,12 @@ def check_open_outputs(design, islands, found):
     if pins == 0:
         item.fail("no spare output to check")
     item.summary = f"{pins} outputs of spare gates and delay cells open"
+    if used is not None:
+        item.summary = f"{pins} outputs of unused spare gates and delay cells open"
     return item
 
 
-def check_clocks(design, islands, found, clocks):
+def check_clocks(design, islands, found, clocks, used=None):
     item = Item("flop clocks")
     counts = defaultdict(int)
     for island in islands:
@@ -729,6 +801,8 @@ def check_clocks(design, islands, found, clocks):
                 continue
             source = trace_back(design, design.net_of.get((name, "CLK")))
             clocks[name] = source
+            if used and name in used:
+                continue
             clock = flop_clock(name)
             if clock == "gated":
                 # repair resizes the ICGx1 cells after the tree, so any ICG master will do
@@ -759,6 +833,10 @@ def check_clocks(design, islands, found, clocks):
     gated = sum(count for source, count in counts.items() if source.endswith(".u_cell"))
     item.summary = (f"{gated} column flops on their clock gates, {counts['core_clk']} flops on core_clk and "
                     f"{counts['cfg_clk']} on cfg_clk with no gate, {len(sticky)} STATUS flops on core_clk")
+    if used is not None:
+        item.summary = (f"{gated} unused column flops on their clock gates, {counts['core_clk']} unused flops on "
+                        f"core_clk and {counts['cfg_clk']} on cfg_clk with no gate, {len(sticky)} STATUS flops "
+                        f"on core_clk")
     return item
 
 
@@ -862,8 +940,180 @@ def check_keep_out(design):
     return item
 
 
-def check_revision(design):
+def is_tie(design, instance):
+    return instance != "PIN" and re.match(r"TIE(HI|LO)", design.components[instance].master) is not None
+
+
+def net_state(design, net):
+    """'logic', 'tie', or what is wrong with a net as an input of a used spare."""
+    if net is None:
+        return "on no net"
+    if net in design.supplies:
+        return f"on the supply {net}"
+    drivers = design.drivers(net)
+    if len(drivers) != 1:
+        return f"on net {net}, which has {len(drivers)} drivers"
+    return "tie" if is_tie(design, drivers[0][0]) else "logic"
+
+
+def logic_loads(design, net):
+    """Loads of a net outside the scan path, looked for behind buffers."""
+    found = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        net = frontier.pop(0)
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design.loads(net):
+            if instance == "PIN":
+                if not pin.startswith("scan_out["):
+                    found.append(f"port {pin}")
+                continue
+            master = design.master(instance)
+            if master.is_scan_flop and pin == "SI" or is_lockup(design, instance) and pin == "D":
+                continue
+            if master.is_buffer and pin == "A":
+                frontier.append(design.net_of.get((instance, "Y")))
+            else:
+                found.append(f"{instance}/{pin}")
+    return found
+
+
+def check_fix(design, fix):
+    item = Item("fix file")
+    for name in sorted(fix.instances):
+        if name not in design.components:
+            item.fail(f"{fix.path} names {name}, which is no instance of the layout")
+    for (instance, pin), given in sorted(fix.connected.items()):
+        if instance not in design.components:
+            continue
+        if pin not in design.master(instance).pins:
+            item.fail(f"{instance} ({design.components[instance].master}) has no pin {pin}")
+            continue
+        net = design.net_of.get((instance, pin))
+        special = design.special_net(instance, pin)
+        wanted = fix.net_given(design, instance, pin)
+        if special is not None:
+            item.fail(f"{instance}/{pin} is on the supply {special}, the fix puts it on {given}")
+        elif net is None:
+            item.fail(f"{instance}/{pin} is on no net, the fix puts it on {given}")
+        elif wanted is not None and net != wanted:
+            item.fail(f"{instance}/{pin} is on net {net}, the fix puts it on {given}")
+    for net in sorted(fix.new_nets):
+        if net not in design.nets:
+            item.fail(f"the new net {net} of the fix is not in the layout")
+    for instance, pin in sorted(fix.disconnected - set(fix.connected)):
+        if instance in design.components and not open_pin(design, instance, pin):
+            net = design.special_net(instance, pin) or design.net_of.get((instance, pin))
+            item.fail(f"{instance}/{pin} is on net {net}, the fix leaves it open")
+    item.summary = (f"{fix.changes} changes in {len(fix.instances)} instances and {len(fix.new_nets)} new nets: "
+                    f"every pin that the fix connects is on the net that it gives, every pin that it only "
+                    f"disconnects is open")
+    return item
+
+
+def check_used_gates(design, used, fix):
+    item = Item("used gates")
+    gates = 0
+    logic_pins = 0
+    tied_pins = 0
+    for name in sorted(used):
+        island = used[name]
+        role = island.cells[name][0]
+        if role not in ("gate", "delay"):
+            continue
+        gates += 1
+        master = design.master(name)
+        ties = set(island.names("tie"))
+        logic = 0
+        for pin in master.signal_pins("INPUT"):
+            special = design.special_net(name, pin)
+            if special is not None:
+                item.fail(f"{name}/{pin} is on the supply {special}")
+                continue
+            net = design.net_of.get((name, pin))
+            state = net_state(design, net)
+            if (name, pin) in fix.connected:
+                given = fix.connected[(name, pin)]
+                wanted = fix.net_given(design, name, pin)
+                tie_wanted = wanted is not None and net_state(design, wanted) == "tie" \
+                    or "/" in given and given.rsplit("/", 1)[0] in design.components \
+                    and is_tie(design, given.rsplit("/", 1)[0])
+                if state == "logic":
+                    logic += 1
+                elif state == "tie" and tie_wanted:
+                    tied_pins += 1
+                elif state == "tie":
+                    item.fail(f"{name}/{pin} is on the tie net {net}, the fix connects it to {given}")
+                else:
+                    item.fail(f"{name}/{pin} is {state}, the fix connects it to {given}")
+            else:
+                drivers = design.drivers(net) if net is not None else []
+                if state == "tie" and drivers[0][0] in ties:
+                    tied_pins += 1
+                else:
+                    driven = ", ".join(f"{instance}/{driver}" for instance, driver in drivers) or "nothing"
+                    item.fail(f"{name}/{pin} is on net {net}, driven by {driven}; the fix leaves it on a tie "
+                              f"of {island.name}")
+        logic_pins += logic
+        if logic == 0:
+            item.fail(f"{name} is used and has no input on a logic net")
+        for pin in master.signal_pins("OUTPUT"):
+            special = design.special_net(name, pin)
+            net = design.net_of.get((name, pin))
+            if special is not None:
+                item.fail(f"{name}/{pin} is on the supply {special}")
+            elif net is None or not design.loads(net):
+                item.fail(f"{name}/{pin} drives no load")
+    if gates:
+        item.summary = (f"gates and delay cells used: {gates}, with {logic_pins} inputs on logic nets and {tied_pins} "
+                        f"on a tie as the fix gives, each output with a load")
+    else:
+        item.summary = "the fix uses no spare gate or delay cell"
+    return item
+
+
+def check_used_flops(design, used, clocks):
+    item = Item("used flops")
+    flops = 0
+    for name in sorted(used):
+        if used[name].cells[name][0] != "flop":
+            continue
+        flops += 1
+        source = clocks.get(name) or trace_back(design, design.net_of.get((name, "CLK")))
+        if source.kind == "cell" and design.components[source.name].master.startswith("ICG"):
+            item.fail(f"{name} is clocked from {source}, a gated leaf, not the ungated core_clk branch of the "
+                      f"STATUS sticky flops")
+        elif source.kind != "port" or source.name != "core_clk" or source.inversions % 2:
+            item.fail(f"{name} is clocked from {source}, not the ungated core_clk branch of the STATUS sticky flops")
+        net = design.net_of.get((name, "D"))
+        state = "on the supply " + design.special_net(name, "D") if design.special_net(name, "D") \
+            else net_state(design, net)
+        if state == "tie":
+            item.fail(f"{name}/D is on the tie net {net}")
+        elif state != "logic":
+            item.fail(f"{name}/D is {state}")
+        if not logic_loads(design, design.net_of.get((name, "QN"))):
+            item.fail(f"{name}/QN reaches no load beyond the scan chain")
+    if flops:
+        item.summary = (f"flops used: {flops}, each on the ungated core_clk branch with D on a logic net and QN "
+                        f"driving logic (scan pins under scan chains)")
+    else:
+        item.summary = "the fix uses no spare flop"
+    return item
+
+
+def open_pin(design, instance, pin):
+    net = design.net_of.get((instance, pin))
+    return design.special_net(instance, pin) is None and (net is None or len(design.nets[net]) == 1)
+
+
+def check_revision(design, moved=None, expected=None):
+    """moved: the bits that a fix moves to their high tie, None before any fix."""
     item = Item("revision field")
+    value = 0
     for bit in range(REVISION_BITS):
         name = f"u_regs.u_metal_revision.u_bit{bit}"
         low = design.components.get(name)
@@ -873,14 +1123,27 @@ def check_revision(design):
         if not low.master.startswith("TIELOx1"):
             item.fail(f"{name} is {low.master}, not a TIELOx1 cell")
             continue
-        reached = reaches_register(design, design.net_of.get((name, "L")), "u_regs.")
-        if reached is None:
-            item.fail(f"{name}/L reaches no flop D pin in u_regs")
-        else:
-            item.figures.append(f"u_bit{bit} reaches {reached[0]}/D through {reached[1]} cells")
-
         high_name = f"spare_revision{bit}_tiehi"
         high = design.components.get(high_name)
+        if moved and bit in moved:
+            if not open_pin(design, name, "L"):
+                item.fail(f"{name}/L is not open, the fix moves bit {bit} to {high_name}")
+            reached = None
+            if high is not None:
+                reached = reaches_register(design, design.net_of.get((high_name, "H")), "u_regs.")
+            if reached is None:
+                item.fail(f"{high_name}/H reaches no flop D pin in u_regs")
+            else:
+                value |= 1 << bit
+                item.figures.append(f"u_bit{bit} moved to {high_name}, which reaches {reached[0]}/D "
+                                    f"through {reached[1]} cells")
+        else:
+            reached = reaches_register(design, design.net_of.get((name, "L")), "u_regs.")
+            if reached is None:
+                item.fail(f"{name}/L reaches no flop D pin in u_regs")
+            else:
+                item.figures.append(f"u_bit{bit} reaches {reached[0]}/D through {reached[1]} cells")
+
         if high is None:
             item.fail(f"{high_name} is missing")
             continue
@@ -893,14 +1156,19 @@ def check_revision(design):
         gap = max(high.box[0] - low.box[2], low.box[0] - high.box[2])
         if abs(high.y - low.y) > 1e-6 or gap > REVISION_GAP:
             item.fail(f"{high_name} at ({high.x:.3f}, {high.y:.3f}) is not beside {name} at ({low.x:.3f}, {low.y:.3f})")
-        net = design.net_of.get((high_name, "H"))
-        if design.special_net(high_name, "H") is not None or net is not None and len(design.nets[net]) > 1:
+        if not (moved and bit in moved) and not open_pin(design, high_name, "H"):
             item.fail(f"{high_name}/H is not open")
     item.summary = f"{REVISION_BITS} low ties reach u_regs, each with an open high tie beside it"
+    if moved is not None:
+        if expected is not None and value != expected:
+            item.fail(f"the field reads {value}, revision {expected} expected")
+        bits = ", ".join(f"u_bit{bit}" for bit in sorted(moved)) or "no bit"
+        item.summary = (f"the field reads {value}: {bits} on the high tie beside it, "
+                        f"{REVISION_BITS - len(moved)} low ties reach u_regs with an open high tie beside each")
     return item
 
 
-def check_m1(design, clocks):
+def check_m1(design, clocks, used=None):
     item = Item("M-1")
     sticky = [component for name, component in design.components.items()
               if STICKY.match(name) and design.master(name).is_sequential and component.box is not None]
@@ -914,7 +1182,8 @@ def check_m1(design, clocks):
         x, y = flop.centre
         distance, nearest = min((abs(x - other.centre[0]) + abs(y - other.centre[1]), other.name) for other in sticky)
         near += distance <= M1_RADIUS
-        item.figures.append(f"{flop.name} {distance:.2f} um from {nearest}")
+        mark = " (used)" if used and flop.name in used else ""
+        item.figures.append(f"{flop.name} {distance:.2f} um from {nearest}{mark}")
     text = f"{near} of {len(flops)} spare flops on core_clk within {M1_RADIUS:.0f} um of a STATUS sticky flop"
     if near < M1_FLOPS:
         item.fail(f"{text}, {M1_FLOPS} needed")
@@ -929,7 +1198,11 @@ def main():
     parser.add_argument("--plan", required=True, help="floorplan_plan.tcl of the run")
     parser.add_argument("--config", required=True, help="flow settings with SPARE_COLUMN_GATES")
     parser.add_argument("--max-distance", type=float, default=35.0, help="um")
+    parser.add_argument("--fix", help="fix file of a metal fix on this layout: every spare cell that it names is used")
+    parser.add_argument("--revision", type=int, help="with --fix, the value that the revision field must read")
     args = parser.parse_args()
+    if args.revision is not None and args.fix is None:
+        parser.error("--revision needs --fix")
 
     try:
         band, columns = read_plan(args.plan)
@@ -939,6 +1212,7 @@ def main():
                              f"{len(columns) * COLUMN_ISLANDS} expected")
         masters = read_lefs(args.lef)
         design = Design(args.def_file, masters)
+        fix = Fix(args.fix) if args.fix else None
     except InputError as error:
         print(f"FAIL input: {error}")
         print("check_spares: the inputs could not be read")
@@ -948,17 +1222,38 @@ def main():
     islands = planned_islands(band, columns, column_gates)
     found = {}
     clocks = {}
-    items = [
-        check_mix(design, islands, found),
-        check_distance(design, found, args.max_distance),
-        check_tied_inputs(design, islands, found),
-        check_open_outputs(design, islands, found),
-        check_clocks(design, islands, found, clocks),
-        check_scan(design, islands, found),
-        check_keep_out(design),
-        check_revision(design),
-        check_m1(design, clocks),
-    ]
+    if fix is None:
+        items = [
+            check_mix(design, islands, found),
+            check_distance(design, found, args.max_distance),
+            check_tied_inputs(design, islands, found),
+            check_open_outputs(design, islands, found),
+            check_clocks(design, islands, found, clocks),
+            check_scan(design, islands, found),
+            check_keep_out(design),
+            check_revision(design),
+            check_m1(design, clocks),
+        ]
+    else:
+        # Island cells that the fix names, ties apart
+        print(f"Fix file {args.fix}")
+        used = {name: island for island in islands for name, (role, base) in island.cells.items()
+                if role != "tie" and name in fix.instances}
+        moved = {bit for bit in range(REVISION_BITS) if f"spare_revision{bit}_tiehi" in fix.instances}
+        items = [check_fix(design, fix), check_mix(design, islands, found, used)]
+        used = {name: island for name, island in used.items() if name in found}
+        items += [
+            check_distance(design, found, args.max_distance),
+            check_tied_inputs(design, islands, found, used),
+            check_open_outputs(design, islands, found, used),
+            check_clocks(design, islands, found, clocks, used),
+            check_used_gates(design, used, fix),
+            check_used_flops(design, used, clocks),
+            check_scan(design, islands, found),
+            check_keep_out(design),
+            check_revision(design, moved, args.revision),
+            check_m1(design, clocks, used),
+        ]
     for item in items:
         item.print()
     failed = sum(1 for item in items if item.failures)

@@ -9,6 +9,7 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_spares import Fix, InputError  # noqa: E402
 from scan_chains import read_netlist  # noqa: E402
 
 FLAVOURS = [("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")]
@@ -64,10 +65,12 @@ def stage_masters(path, areas, macros):
     return rows
 
 
-def apart_masters(path, instances, pattern):
+def apart_masters(path, instances, pattern, used=None):
     """{master: count} of the instances whose names match pattern, from a netlist or from an instance list of
-    cell_masters.tcl (INSTANCES_OUT) that goes with a master list."""
+    cell_masters.tcl (INSTANCES_OUT) that goes with a master list. With used, a set of names, the second
+    {master: count} holds those of them that are in it, and the names of used found there are taken out."""
     counts = {}
+    used_counts = {}
     if path.endswith(".v"):
         names = ((name, master) for master, name, pins in read_netlist(path, "cde_engine"))
     else:
@@ -75,8 +78,14 @@ def apart_masters(path, instances, pattern):
             names = [tuple(line.split()) for line in handle if line.strip()]
     for name, master in names:
         if fnmatch.fnmatchcase(name, pattern):
-            counts[master] = counts.get(master, 0) + 1
-    return counts
+            if used is not None and name in used:
+                used.discard(name)
+                used_counts[master] = used_counts.get(master, 0) + 1
+            else:
+                counts[master] = counts.get(master, 0) + 1
+    if used is None:
+        return counts
+    return counts, used_counts
 
 
 def table_lines(title, rows, totals, share_heading):
@@ -114,9 +123,24 @@ def main():
                         help="instances whose names match PATTERN in a table of their own, left out of the others")
     parser.add_argument("--instances", action="append", default=[], metavar="LABEL=FILE",
                         help="with --apart, the instance list of the master-list stage LABEL")
+    parser.add_argument("--used", metavar="FIX",
+                        help="with --apart, a metal-fix file: the apart instances that it names are used, and the "
+                             "used and the unused ones stand in tables of their own")
     args = parser.parse_args()
     apart_label, apart_pattern = args.apart.split("=", 1) if args.apart else (None, None)
     instance_lists = dict(pair.split("=", 1) for pair in args.instances)
+    if args.used and not args.apart:
+        parser.error("--used needs --apart")
+    used_names = set()
+    if args.used:
+        try:
+            used_names = {name for name in Fix(args.used).instances if fnmatch.fnmatchcase(name, apart_pattern)}
+        except InputError as error:
+            print(f"FAIL vt mix: {error}")
+            return 1
+        if not used_names:
+            print(f"FAIL vt mix: {args.used} names no instance that matches {apart_pattern}")
+            return 1
 
     areas = lef_areas(args.lef)
     failures = []
@@ -134,20 +158,29 @@ def main():
             continue
         totals = {row: [0, 0.0] for row in order}
         apart = {}
+        used = {}
         if apart_pattern:
             if not path.endswith(".v") and label not in instance_lists:
                 failures.append(f"{label}: no instance list (--instances) to find {apart_pattern} in")
                 continue
             try:
-                apart = apart_masters(path, instance_lists.get(label), apart_pattern)
+                if args.used:
+                    missing = set(used_names)
+                    apart, used = apart_masters(path, instance_lists.get(label), apart_pattern, missing)
+                    for name in sorted(missing):
+                        failures.append(f"{label}: {name}, which {args.used} names, is not there")
+                else:
+                    apart = apart_masters(path, instance_lists.get(label), apart_pattern)
             except OSError as error:
                 failures.append(f"{label}: {error}")
                 continue
             if not apart:
                 failures.append(f"{label}: no instance matches {apart_pattern}")
         apart_totals = {row: [0, 0.0] for row in order}
+        used_totals = {row: [0, 0.0] for row in order}
         for master, count, area, kind in stage_masters(path, areas, args.macro):
-            apart_count = apart.pop(master, 0)
+            used_count = used.pop(master, 0)
+            apart_count = apart.pop(master, 0) + used_count
             row = classify(master, kind, args.split_physical)
             if row is None:
                 failures.append(f"{label}: {master} has no Vt flavour")
@@ -161,22 +194,27 @@ def main():
                 if apart_count > count:
                     failures.append(f"{label}: {apart_count} instances of {master} match {apart_pattern}, "
                                     f"of {count} in all")
-                apart_totals[row][0] += apart_count
-                apart_totals[row][1] += apart_count * area
+                apart_totals[row][0] += apart_count - used_count
+                apart_totals[row][1] += (apart_count - used_count) * area
+                used_totals[row][0] += used_count
+                used_totals[row][1] += used_count * area
                 count -= apart_count
             totals[row][0] += count
             totals[row][1] += count * area
-        for master in apart:
+        for master in list(apart) + list(used):
             failures.append(f"{label}: {master} of the instance list is not in {path}")
         title = f"{label} ({os.path.basename(path)})"
         text += table_lines(title, order, totals, "Share of logic area")
         print(f"{label}: " + ", ".join(f"{row} {totals[row][0]} ({totals[row][1]:.1f} um2)" for row in order))
-        if apart_pattern:
-            rows = [row for row in order if row in ("RVT", "LVT", "SLVT") or apart_totals[row][0]]
-            text += table_lines(f"{label}, {apart_label} ({os.path.basename(path)})", rows, apart_totals,
+        groups = [(apart_label, apart_totals)]
+        if args.used:
+            groups = [(f"used {apart_label}", used_totals), (f"unused {apart_label}", apart_totals)]
+        for group, group_totals in groups if apart_pattern else []:
+            rows = [row for row in order if row in ("RVT", "LVT", "SLVT") or group_totals[row][0]]
+            text += table_lines(f"{label}, {group} ({os.path.basename(path)})", rows, group_totals,
                                 "Share of area")
-            print(f"{label}, {apart_label}: " +
-                  ", ".join(f"{row} {apart_totals[row][0]} ({apart_totals[row][1]:.1f} um2)" for row in rows))
+            print(f"{label}, {group}: " +
+                  ", ".join(f"{row} {group_totals[row][0]} ({group_totals[row][1]:.1f} um2)" for row in rows))
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(text))

@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Broken copies of a placed DEF with spare islands, each with one fault for check_spares.py.
+"""Broken copies of a DEF with spare islands, each with one fault for check_spares.py.
 
-    make_bad.py KIND INPUT OUTPUT
+    make_bad.py KIND INPUT OUTPUT [FIX]
+
+The kinds used_tie, unused_output and used_gated take a metal-fixed DEF and its fix file FIX.
 """
 
 import re
 import sys
 
 KINDS = ("keepout", "rail", "ungated", "chain")
+FIX_KINDS = ("used_tie", "unused_output", "used_gated")
+SPARE = re.compile(r"spare_(c\d+_\d+|r\d+|b\d+)_([a-z0-9]+)(_[a-z]*\d+)?$")
 
 
 def stop(text):
@@ -161,13 +165,98 @@ def chain(text):
     return nets.text()
 
 
+# Metal-fixed layouts: the spare island cells that the fix file names are used
+
+def read_fix(path):
+    """{(instance, pin): net} that the fix connects, and the island cells that it names."""
+    connected = {}
+    named = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "net":
+                continue
+            if words[0] not in ("connect", "disconnect"):
+                stop(f"{path}: unparsed line: {line.strip()}")
+            named.add(words[1])
+            if words[0] == "connect":
+                connected[(words[1], words[2])] = words[3]
+                named.add(words[3].rsplit("/", 1)[0])
+    return connected, {name for name in named if SPARE.match(name) and "_tie" not in name}
+
+
+def used_tie(text, fix):
+    """An input of a used spare gate that the fix puts on a logic net, moved back to its island's low tie."""
+    connected, used = read_fix(fix)
+    nets = Section(text, "NETS")
+    for (instance, pin), given in sorted(connected.items()):
+        kind = SPARE.match(instance)
+        if instance not in used or kind.group(2) == "flop" or pin in ("Y", "H", "L"):
+            continue
+        if "_tie" in given:
+            continue
+        source = nets.find(pin_pattern(instance, pin))
+        tie = nets.find(rf"^\s*- spare_{kind.group(1)}_tie0_net\s")
+        break
+    else:
+        stop("used_tie: the fix puts no input of a spare gate on a logic net")
+    was = name_of(nets.statements[source])
+    nets.statements[source] = take_pin(nets.statements[source], instance, pin)
+    nets.statements[tie] = add_pin(nets.statements[tie], instance, pin)
+    print(f"used_tie: {instance} {pin} moved from {readable(was)} back to spare_{kind.group(1)}_tie0_net")
+    return nets.text()
+
+
+def unused_output(text, fix):
+    """The output of a spare gate that the fix does not use, joined to a logic net of u_core_regs."""
+    connected, used = read_fix(fix)
+    touched = set(connected.values())
+    gates = re.findall(r"^\s*- (spare_r\d+_(?:nand2|nor2|inv)_\d+) ", text, re.M)
+    gate = next((name for name in gates if name not in used and f"( {name} Y )" not in text), None)
+    if gate is None:
+        stop("unused_output: no unused spare gate with an open output")
+    nets = Section(text, "NETS")
+    index = next((index for index, statement in enumerate(nets.statements)
+                  if re.match(r"\s*- u_core_regs\._\d+_ ", statement) and "spare_" not in statement
+                  and "USE SIGNAL" in statement and readable(name_of(statement)) not in touched), None)
+    if index is None:
+        stop("unused_output: no logic net of u_core_regs to join")
+    nets.statements[index] = add_pin(nets.statements[index], gate, "Y")
+    print(f"unused_output: {gate} Y joined to {readable(name_of(nets.statements[index]))}")
+    return nets.text()
+
+
+def used_gated(text, fix):
+    """A used spare flop's clock moved to the gated leaf of a column island flop."""
+    connected, used = read_fix(fix)
+    flops = sorted(name for name in used if "_flop_" in name)
+    if not flops:
+        stop("used_gated: the fix uses no spare flop")
+    flop = flops[0]
+    leaf = re.search(r"^\s*- (spare_c\d+_\d+_flop_gated\d+) ", text, re.M)
+    if leaf is None:
+        stop("used_gated: no column island flop")
+    nets = Section(text, "NETS")
+    source = nets.find(pin_pattern(flop, "CLK"))
+    target = nets.find(pin_pattern(leaf.group(1), "CLK"))
+    nets.statements[source] = take_pin(nets.statements[source], flop, "CLK")
+    nets.statements[target] = add_pin(nets.statements[target], flop, "CLK")
+    print(f"used_gated: {flop} CLK moved from {readable(name_of(nets.statements[source]))} "
+          f"to {readable(name_of(nets.statements[target]))}, the clock of {leaf.group(1)}")
+    return nets.text()
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
-        sys.exit(__doc__.strip() + "\n    KIND: " + ", ".join(KINDS))
-    kind, source, target = sys.argv[1:]
+    arguments = sys.argv[1:]
+    if len(arguments) == 3 and arguments[0] in KINDS or len(arguments) == 4 and arguments[0] in FIX_KINDS:
+        kind, source, target = arguments[:3]
+    else:
+        sys.exit(__doc__.strip() + "\n    KIND: " + ", ".join(KINDS + FIX_KINDS))
     with open(source) as handle:
         text = handle.read()
-    changed = globals()[kind](text)
+    changed = globals()[kind](text, *arguments[3:])
     if changed == text:
         stop(f"{kind}: nothing changed")
     with open(target, "w") as handle:
