@@ -341,8 +341,8 @@ Release 1.3 spare cells
 
 The plan for spare cells and the metal revision field was read against the
 requirements in the same way and gave five cases. Each has a check or a run
-on the 1.3 layout. The release 1.4 fix itself is not built yet, so the parts
-of the tests that need it wait for that release.
+on the 1.3 layout, and M-1 and M-2 have their last test in the release 1.4
+fix, which is built from the spares alone.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,10 @@ of the tests that need it wait for that release.
        16 um to each side.
      - ``make SPARES=1 spare-check`` (count per island, and 12 core_clk spare
        flops within 35 um of a sticky flop: 13.0 to 33.7 um on the final
-       layout). The fix built from the spares alone waits for release 1.4.
+       layout). Release 1.4's fix uses two flops and seven gates of
+       register island r1 and four cells of column island c2_1, and nothing
+       else but the revision field's high tie (``doc/spares.rst``); its
+       sign-off passes (``doc/release_1_4.rst``).
    * - M-2
      - With no delay cells, a fix on a path from cfg_clk into core_clk fails
        hold, because cfg_clk reaches its registers about 140 ps before
@@ -378,8 +381,11 @@ of the tests that need it wait for that release.
      - Sign-off's hold check at FF on the 1.3 layout (+12.8 ps), and ``make
        SPARES=1 margins``, which gives both mean arrivals at each corner:
        359.4 and 388.4 ps at SS, 192.9 and 200.2 ps at FF, against 362.5 and
-       105.3 ps at SS in 1.0 (``doc/release_1_3.rst``). Hold on the paths of
-       the release 1.4 fix waits for that fix.
+       105.3 ps at SS in 1.0 (``doc/release_1_3.rst``). On the paths that
+       the release 1.4 fix reconnects, hold at FF on sign-off's parasitics is
+       +68.5 ps from request_data[11] through two island BUFx2 cells, beside
+       +69.7 to +72.5 ps on the request_data[10:8] paths of the base
+       (``make SPARES=1 revision1-paths``, ``doc/release_1_4.rst``).
    * - M-3
      - A spare flop on the ungated branch can't stand in for a flop of a
        gated unit: equivalence proves a clock gate as an enable, and a hop
@@ -414,3 +420,78 @@ of the tests that need it wait for that release.
        compares the 1.3 abstract's pins with 1.1's, layer and shape, and
        ``make SPARES=1 handoff-bad`` shows that comparison failing on a moved
        pin.
+
+Release 1.4 metal fix
+---------------------
+
+The plan for STATUS.OVERRUN as a metal-only fix of the 1.3 layout was read
+in the same way and gave four cases. The bench runs are those of the 1.4
+design description (``make SPARES=1 revision1-bench``, sign-off's bench and
+gate-level runs in ``signoff/cde_engine_revision1.toml``), and ``make
+SPARES=1 revision1-bench-bad`` shows the run ``test=overrun`` failing on
+broken copies of the patched RTL and on the 1.3 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - With OVERRUN cleared through access_wdata, one core cycle after
+       REFUSED, and an unregistered set term, an off-phase start whose
+       event meets a STATUS clear of bits 10 and 11 leaves REFUSED set and
+       OVERRUN clear, so the lost block goes unreported.
+     - high
+     - The set term is registered once, as refused_event is, and the clear
+       comes from request_data[11] under the same STATUS clear, in the same
+       core cycle. The rule that cfg-side values reach a fix only through
+       the handshake's core-side registers is lifted for this path, since
+       1.3 balanced cfg_clk to core_clk.
+     - ``test=overrun`` sweeps the start over 17 core cycles around the
+       clear and asserts the cycle before (both cleared), the same cycle and
+       the cycle after (both set), on the RTL, the synthesized netlist and
+       the fixed netlist. The copies late_clear and unregistered fail it.
+       Hold at FF on the request_data[11] path is +68.5 ps on sign-off's
+       parasitics, beside +69.7 to +72.5 ps on 1.3's request_data[10:8]
+       paths (``make SPARES=1 revision1-paths``).
+   * - R-2
+     - The two new registers stand in the fixed netlist as spare flops with
+       spare names, and nothing showed that sign-off's equiv and rtl checks
+       can pair them.
+     - high
+     - equiv and rtl run on the first fixed database before anything else.
+       No sign-off setting lists the spares (as in 1.3), so none has to be
+       taken off a list once it is used.
+     - ``signoff run signoff/cde_engine_revision1.toml --only equiv,rtl`` on
+       the first fixed database passed both, with two more registers proved
+       than in 1.3 (``runs/revision1_equiv.rst``), and the whole sign-off
+       of the fixed layout passed (``doc/release_1_4.rst``). Our own equivalence check of the
+       hand-off netlist pairs registers by name and gave no answer, so it
+       takes the spare flops' registers from
+       ``flow/metal_fixes/overrun_registers.txt``. With the two flops
+       swapped it fails without an answer (``make SPARES=1
+       revision1-handoff-bad``).
+   * - R-3
+     - Reading start_enable as ENABLE alone sets OVERRUN during the wait
+       for idle after a cfg reset, against the register table.
+     - low
+     - The term takes the accept gate's own inputs in the gate's cycle, and
+       start_enable is ENABLE & ~settings_stale.
+     - ``test=overrun``: a cfg reset in mid-traffic, ENABLE set in the first
+       access after it, and off-phase starts during the wait set REFUSED
+       only; once the engine has been idle and busy again, an off-phase
+       start sets both. The copy enable_alone fails it.
+   * - R-4
+     - Firmware of 1.3 that compares all 32 bits of ID takes 1.4 for an
+       unknown engine.
+     - low
+     - Firmware takes the function from ID[31:4] and the metal revision
+       from ID[3:0]. OVERRUN is present when ID[31:4] is 0x0CDE011 and
+       ID[3:0] is 1 or more (``doc/interface.rst``, integration notes).
+     - Every bench run reads ID 0x0CDE0111, on the RTL and, through
+       sign-off's gate-level runs, on the synthesized and the fixed
+       netlists. The copy old_id and the 1.3 RTL fail ``test=overrun``.

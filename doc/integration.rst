@@ -370,6 +370,29 @@ Scan keeps its 8 chains and ports; the 44 spare flops make each chain 2,082
 or 2,083 flops long. The power at the workload is 87.0 mW at TT and the
 static drop 1.52% on VDD and 1.46% on VSS, with the bumps taken as for release 1.0.
 
+Release 1.4, a metal fix of release 1.3
+---------------------------------------
+
+Release 1.4 (``doc/release_1_4.rst``) adds STATUS[11] OVERRUN to release 1.3
+by a change in the metal and via layers alone, from the spare cells of the
+1.3 layout. Every cell stands where it stood in 1.3 with the same master,
+so the masks of the cells' layers are those of 1.3, as are those of M8, M9
+and the vias V7 to V9, which carry only the power grid. The fix routes 29
+nets again, on M1 to M7. The outline, ports,
+pin shapes, constraints by mode and the abstract are those of 1.3, and the
+1.4 LEF equals the 1.3 LEF byte for byte. A chip that placed the 1.3 block
+swaps the GDS, netlist, SPEF, Liberty model and SDC of
+``build/handoff_revision1/`` for those of ``build/handoff_spares/`` and keeps
+its routes. Only the masks of M1 to M7 and of the via layers between them
+are new.
+
+ID reads 0x0CDE0111. Firmware must take the function from ID[31:4] and the
+metal revision from ID[3:0]: OVERRUN is present when ID[31:4] is 0x0CDE011
+and ID[3:0] is 1 or more. Firmware that compares all 32 bits with
+0x0CDE0110 takes a 1.4 engine for an unknown one and must be changed to this
+rule. Apart from ID, firmware of 1.3 sees no change until a start overruns,
+since bit 11 reads 0 in 1.3 and a write to it is ignored there.
+
 Known limits
 ------------
 

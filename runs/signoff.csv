@@ -31,6 +31,22 @@ cde_engine_1g,setup_slack_ns,0.017388
 cde_engine_1g,synth_cells,72958
 cde_engine_1g,timed_endpoints,77273
 cde_engine_1g,wire_length_um,395283
+cde_engine_revision1,bench_block_cycles,4096
+cde_engine_revision1,bench_latency_cycles,16489
+cde_engine_revision1,cell_area_um2,12112.3
+cde_engine_revision1,core_area_um2,54992.6
+cde_engine_revision1,die_area_um2,56023.3
+cde_engine_revision1,excepted_endpoints,14
+cde_engine_revision1,exceptions,10
+cde_engine_revision1,hold_slack_ns,0.012774
+cde_engine_revision1,latency_spread_cycles,0
+cde_engine_revision1,max_delays_ns,3.528
+cde_engine_revision1,period_ns,1.176
+cde_engine_revision1,power_mw,86.9939
+cde_engine_revision1,setup_slack_ns,0.03898
+cde_engine_revision1,synth_cells,63946
+cde_engine_revision1,timed_endpoints,67687
+cde_engine_revision1,wire_length_um,365269
 cde_engine_sat,bench_block_cycles,4096
 cde_engine_sat,bench_latency_cycles,16489
 cde_engine_sat,cell_area_um2,12034.1
