@@ -203,8 +203,11 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_SAT_OUT ?= $(BUILD)/signoff_sat
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-# $(call signoff_level,CONFIG,OUT,FLAGS) runs one whole sign-off in its turn
-signoff_level = flock $(BUILD)/signoff.lock signoff run $(1) $(3) --out $(2) > $(2).log 2>&1 || status=1; tail -40 $(2).log;
+# $(call signoff_level,CONFIG,OUT,FLAGS) runs one whole sign-off in its turn,
+# at eight jobs, so that it fits in memory beside two layouts
+SIGNOFF_JOBS ?= 8
+signoff_level = flock $(BUILD)/signoff.lock signoff run $(1) $(3) -j $(SIGNOFF_JOBS) --out $(2) > $(2).log 2>&1 || status=1; \
+  tail -40 $(2).log;
 BASE_VIEWS_MARK := $(BUILD)/base_views.mark
 # waits up to two hours for the views of 1.0 and 1.1
 wait_base_views = for minute in $$(seq 120); do test -e $(BASE_VIEWS_MARK) && break; sleep 60; done; \
