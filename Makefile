@@ -204,8 +204,8 @@ SIGNOFF_SAT_OUT ?= $(BUILD)/signoff_sat
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # $(call signoff_level,CONFIG,OUT,FLAGS) runs one whole sign-off in its turn,
-# at eight jobs, so that it fits in memory beside two layouts
-SIGNOFF_JOBS ?= 8
+# at 14 jobs (about 25 GB), which leaves room for two layouts beside it
+SIGNOFF_JOBS ?= 14
 signoff_level = flock $(BUILD)/signoff.lock signoff run $(1) $(3) -j $(SIGNOFF_JOBS) --out $(2) > $(2).log 2>&1 || status=1; \
   tail -40 $(2).log;
 BASE_VIEWS_MARK := $(BUILD)/base_views.mark
