@@ -95,3 +95,12 @@ revision1-drc-windows:
 .PHONY: revision1-bench-final
 revision1-bench-final:
 	$(MAKE) --no-print-directory SPARES=1 revision1-bench-netlist NETLIST=$(REVISION1_RESULTS)/6_final.v
+
+# Picture of the fixed layout: spares left in red, the fix's cells and the
+# wires that it routed again in blue
+.PHONY: picture-revision1
+picture-revision1:
+	test -s $(REVISION1_RESULTS)/6_final.def || { echo "$@: make SPARES=1 revision1-final writes the fixed DEF"; exit 1; }
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) flow/scripts/picture_spares.py $(REVISION1_RESULTS)/6_final.def $(BUILD)/pictures/revision1.png \
+	  --lef $(LIBS_CELL_LEF) $(LIBS_EXTRA_LEF) $(LIBS_MACRO_LEF) --used $(REVISION1_FIX) --start $(RESULTS)/6_final.def
