@@ -194,9 +194,9 @@ picture-route: $(RESULTS)/6_final.gds
 # releases that share no stage run side by side: 1.0 and the 1.1 ECO on it,
 # the 1 GHz grade, and 1.3 with the 1.4 metal fix on it. Each layout runs at
 # THREADS threads, and the whole sign-off runs take turns through one lock,
-# so only one runs at a time. The grade's and 1.3's views are compared with
-# the abstracts of 1.0 and 1.1, so the first chain writes those first and
-# the others wait for its mark. The checks run even when a sign-off fails,
+# so only one runs at a time. The grade and 1.3 are held against the final
+# DEFs and abstracts of 1.0 and 1.1, so the first chain writes those first
+# and the others wait for its marks. The checks run even when a sign-off fails,
 # and any failure fails the target. SIGNOFF_FLAGS (--release) apply to
 # every release.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
@@ -208,10 +208,14 @@ GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= 14
 signoff_level = flock $(BUILD)/signoff.lock signoff run $(1) $(3) -j $(SIGNOFF_JOBS) --out $(2) > $(2).log 2>&1 || status=1; \
   tail -40 $(2).log;
+# The other chains need the final DEFs of 1.0 and 1.1 for their sign-off's
+# frozen checks, and the abstracts of both for their views: the first chain
+# marks each when it is written
+BASE_LAYOUTS_MARK := $(BUILD)/base_layouts.mark
 BASE_VIEWS_MARK := $(BUILD)/base_views.mark
-# waits up to two hours for the views of 1.0 and 1.1
-wait_base_views = for minute in $$(seq 120); do test -e $(BASE_VIEWS_MARK) && break; sleep 60; done; \
-  grep -q "^written" $(BASE_VIEWS_MARK) || { echo "the views of releases 1.0 and 1.1 are missing"; status=1; };
+# $(call wait_mark,MARK,WHAT) waits up to two hours for a mark
+wait_mark = for minute in $$(seq 120); do test -e $(1) && break; sleep 60; done; \
+  grep -q "^written" $(1) || { echo "the $(2) of releases 1.0 and 1.1 are missing"; status=1; };
 RELEASE_CHAINS := release-1-0-1-1 release-1-2 release-1-3-1-4
 .PHONY: $(RELEASE_CHAINS)
 signoff:
@@ -230,8 +234,10 @@ signoff:
 	exit $$status
 
 release-1-0-1-1:
-	status=0; rm -f $(BASE_VIEWS_MARK); \
-	{ $(MAKE) final && $(MAKE) handoff && $(MAKE) eco-final && $(MAKE) eco-handoff && echo written > $(BASE_VIEWS_MARK); } \
+	status=0; rm -f $(BASE_LAYOUTS_MARK) $(BASE_VIEWS_MARK); \
+	{ $(MAKE) final && $(MAKE) eco-final && echo written > $(BASE_LAYOUTS_MARK); } \
+	  || { echo failed > $(BASE_LAYOUTS_MARK); status=1; }; \
+	{ $(MAKE) handoff && $(MAKE) eco-handoff && echo written > $(BASE_VIEWS_MARK); } \
 	  || { echo failed > $(BASE_VIEWS_MARK); status=1; }; \
 	$(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) \
 	$(MAKE) check checks || status=1; \
@@ -243,22 +249,24 @@ release-1-0-1-1:
 release-1-2:
 	status=0; \
 	$(MAKE) GRADE=1g final || status=1; \
+	$(call wait_mark,$(BASE_LAYOUTS_MARK),final layouts) \
 	$(call signoff_level,signoff/cde_engine_1g.toml,$(BUILD)/signoff_1g,$(GRADE_SIGNOFF_FLAGS)) \
 	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
-	$(wait_base_views) \
+	$(call wait_mark,$(BASE_VIEWS_MARK),views) \
 	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
 	exit $$status
 
 release-1-3-1-4:
 	status=0; \
 	$(MAKE) SPARES=1 final || status=1; \
+	$(call wait_mark,$(BASE_LAYOUTS_MARK),final layouts) \
 	$(call signoff_level,signoff/cde_engine_spares.toml,$(BUILD)/signoff_spares,$(SIGNOFF_FLAGS)) \
 	$(MAKE) SPARES=1 check checks margins spare-check spare-check-bad || status=1; \
 	$(MAKE) SPARES=1 metal-fix metal-fix-signoff metal-fix-bad || status=1; \
 	$(MAKE) SPARES=1 revision1-final revision1-synth || status=1; \
 	$(call signoff_level,signoff/cde_engine_revision1.toml,$(BUILD)/signoff_revision1,$(SIGNOFF_FLAGS)) \
 	$(MAKE) SPARES=1 $(REVISION1_CHECKS) || status=1; \
-	$(wait_base_views) \
+	$(call wait_mark,$(BASE_VIEWS_MARK),views) \
 	$(MAKE) SPARES=1 handoff handoff-bad || status=1; \
 	$(MAKE) SPARES=1 $(REVISION1_HANDOFF) || status=1; \
 	exit $$status

@@ -365,10 +365,10 @@ fix, which is built from the spares alone.
        16 um to each side.
      - ``make SPARES=1 spare-check`` (count per island, and 12 core_clk spare
        flops within 35 um of a sticky flop: 13.0 to 33.7 um on the final
-       layout). Release 1.4's fix uses two flops and seven gates of
-       register island r1 and four cells of column island c2_1, and nothing
-       else but the revision field's high tie (``doc/spares.rst``); its
-       sign-off passes (``doc/release_1_4.rst``).
+       layout). Release 1.4's fix uses two flops, two delay buffers and
+       five gates of register island r1 and four cells of column island
+       c2_1, and nothing else but the revision field's high tie
+       (``doc/spares.rst``); its sign-off passes (``doc/release_1_4.rst``).
    * - M-2
      - With no delay cells, a fix on a path from cfg_clk into core_clk fails
        hold, because cfg_clk reaches its registers about 140 ps before
