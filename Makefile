@@ -196,7 +196,9 @@ picture-route: $(RESULTS)/6_final.gds
 # THREADS threads, and the whole sign-off runs take turns through one lock,
 # so only one runs at a time. The grade and 1.3 are held against the final
 # DEFs and abstracts of 1.0 and 1.1, so the first chain writes those first
-# and the others wait for its marks. The checks run even when a sign-off fails,
+# and the others wait for its marks, and write their own views while the
+# sign-off runs of the others hold the lock. The checks run even when a
+# sign-off fails,
 # and any failure fails the target. SIGNOFF_FLAGS (--release) apply to
 # every release.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
@@ -210,8 +212,7 @@ signoff_level = flock $(BUILD)/signoff.lock signoff run $(1) $(3) -j $(SIGNOFF_J
   tail -40 $(2).log;
 # The other chains need the final DEFs of 1.0 and 1.1 for their sign-off's
 # frozen checks, and the abstracts of both for their views: the first chain
-# marks each when it is written
-BASE_LAYOUTS_MARK := $(BUILD)/base_layouts.mark
+# marks them when all four are written
 BASE_VIEWS_MARK := $(BUILD)/base_views.mark
 # $(call wait_mark,MARK,WHAT) waits up to two hours for a mark
 wait_mark = for minute in $$(seq 120); do test -e $(1) && break; sleep 60; done; \
@@ -234,10 +235,8 @@ signoff:
 	exit $$status
 
 release-1-0-1-1:
-	status=0; rm -f $(BASE_LAYOUTS_MARK) $(BASE_VIEWS_MARK); \
-	{ $(MAKE) final && $(MAKE) eco-final && echo written > $(BASE_LAYOUTS_MARK); } \
-	  || { echo failed > $(BASE_LAYOUTS_MARK); status=1; }; \
-	{ $(MAKE) handoff && $(MAKE) eco-handoff && echo written > $(BASE_VIEWS_MARK); } \
+	status=0; rm -f $(BASE_VIEWS_MARK); \
+	{ $(MAKE) final && $(MAKE) eco-final && $(MAKE) handoff && $(MAKE) eco-handoff && echo written > $(BASE_VIEWS_MARK); } \
 	  || { echo failed > $(BASE_VIEWS_MARK); status=1; }; \
 	$(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) \
 	$(MAKE) check checks || status=1; \
@@ -249,26 +248,24 @@ release-1-0-1-1:
 release-1-2:
 	status=0; \
 	$(MAKE) GRADE=1g final || status=1; \
-	$(call wait_mark,$(BASE_LAYOUTS_MARK),final layouts) \
+	$(call wait_mark,$(BASE_VIEWS_MARK),final layouts and views) \
+	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
 	$(call signoff_level,signoff/cde_engine_1g.toml,$(BUILD)/signoff_1g,$(GRADE_SIGNOFF_FLAGS)) \
 	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
-	$(call wait_mark,$(BASE_VIEWS_MARK),views) \
-	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
 	exit $$status
 
 release-1-3-1-4:
 	status=0; \
 	$(MAKE) SPARES=1 final || status=1; \
-	$(call wait_mark,$(BASE_LAYOUTS_MARK),final layouts) \
+	$(MAKE) SPARES=1 revision1-final revision1-synth || status=1; \
+	$(call wait_mark,$(BASE_VIEWS_MARK),final layouts and views) \
+	$(MAKE) SPARES=1 handoff handoff-bad || status=1; \
+	$(MAKE) SPARES=1 $(REVISION1_HANDOFF) || status=1; \
 	$(call signoff_level,signoff/cde_engine_spares.toml,$(BUILD)/signoff_spares,$(SIGNOFF_FLAGS)) \
 	$(MAKE) SPARES=1 check checks margins spare-check spare-check-bad || status=1; \
 	$(MAKE) SPARES=1 metal-fix metal-fix-signoff metal-fix-bad || status=1; \
-	$(MAKE) SPARES=1 revision1-final revision1-synth || status=1; \
 	$(call signoff_level,signoff/cde_engine_revision1.toml,$(BUILD)/signoff_revision1,$(SIGNOFF_FLAGS)) \
 	$(MAKE) SPARES=1 $(REVISION1_CHECKS) || status=1; \
-	$(call wait_mark,$(BASE_VIEWS_MARK),views) \
-	$(MAKE) SPARES=1 handoff handoff-bad || status=1; \
-	$(MAKE) SPARES=1 $(REVISION1_HANDOFF) || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
