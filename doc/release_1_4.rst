@@ -1,9 +1,10 @@
 Release 1.4
 ===========
 
-Release 1.4, sign-off name cde_engine_revision1, is the 850 MHz CDE engine of
-release 1.3 with one more sticky bit, STATUS[11] OVERRUN, made in the metal
-and via layers of the routed 1.3 layout from its spare cells. It is metal
+Release 1.4, commit 3388de2, sign-off name cde_engine_revision1, is the
+850 MHz CDE engine of release 1.3 with one more sticky bit, STATUS[11]
+OVERRUN, made in the metal and via layers of the routed 1.3 layout from its
+spare cells. It is metal
 revision 1 of the 1.3 base, so ID reads 0x0CDE0111. Every cell of 1.3 keeps
 its master and place, the power grid on M8 and M9 is untouched, and the
 outline, ports, pins and abstract are those of 1.3, so it is a drop-in for
@@ -106,9 +107,9 @@ Targets
 
 The figures of both releases come from sign-off runs on the same machine:
 1.4's from ``signoff run signoff/cde_engine_revision1.toml --record`` on the
-fixed layout that the release run rebuilt byte for byte
-(``runs/release_1_4.rst``), and 1.3's from its sign-off in the release run of
-1.3 (``runs/release_1_3.rst``). Every timing figure of 1.3 is unchanged to
+fixed layout, which the release run of commit 3388de2 rebuilt byte for byte
+and signed off with the same figures (``runs/release_1_4.rst``), and 1.3's
+from its sign-off in the release run of 1.3 (``runs/release_1_3.rst``). Every timing figure of 1.3 is unchanged to
 0.1 ps, since the worst paths of the block don't pass the fix.
 
 .. list-table::

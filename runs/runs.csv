@@ -53,3 +53,4 @@ grade_release_signoff,2f20dd6,1,sign-off,17.4,0.0,7.9,0,0,13583,,release_1_2.rst
 spares_metal_fix_trial,4bc4224,1,sign-off (frozen and timing),39.0,0.0,12.8,0,0,,,metal_fix_trial.rst
 spares_release_signoff,b30fb4c,1,sign-off,39.0,0.0,12.8,0,0,12112,71348,release_1_3.rst
 revision1_record_signoff,311d965,1,sign-off,39.0,0.0,12.8,0,0,12112,,release_1_4.rst
+revision1_release_signoff,3388de2,1,sign-off,39.0,0.0,12.8,0,0,12112,,release_1_4.rst
