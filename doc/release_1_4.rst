@@ -95,8 +95,8 @@ Sign-off's equiv and rtl checks ran on the first fixed database before
 anything else, because the two new registers stand in the fixed netlist as
 spare flops with spare names. Both passed, with two more registers proved
 than in the 1.3 sign-off (``runs/revision1_equiv.rst``). Our own check of the
-hand-off netlist (eqcheck, ``tools/README.rst``) pairs registers by name, and
-without help it ended with no answer. It now takes the two flops' names from
+hand-off netlist (the equivalence checker, ``tools/README.rst``) pairs
+registers by name, and without help it ended with no answer. It now takes the two flops' names from
 ``flow/metal_fixes/overrun_registers.txt`` and passes. With the two flops
 swapped in that table it fails, but without an answer rather than with a
 proved difference (``make SPARES=1 revision1-handoff-bad``, 24 of 24 broken
