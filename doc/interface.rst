@@ -97,7 +97,8 @@ Ports
      - in/out
      -
      - cfg_clk
-     - rvalid, rready, rdata[31:0] (zero while rvalid is low), rresp[1:0]
+     - rvalid, rready, rdata[31:0] (zero while rvalid is low and with SLVERR),
+       rresp[1:0]
    * - scan_en
      - in
      - 1
@@ -151,10 +152,12 @@ doesn't disturb the block that is already arriving.
 Firmware causes refusals itself when it clears ENABLE, or resets the registers,
 to change the configuration. A start off the frame phase while blocks are in
 flight, with ENABLE set and the engine not waiting to be idle after a cfg reset,
-is different: the distributor has lost the frame phase, and a block is lost.
-From release 1.4 such a start, which includes one inside an accepted block other
-than on its frame boundary, also sets the sticky OVERRUN bit (STATUS[11]). It
-still counts once in REFUSED_COUNT and sets REFUSED too.
+is different: the distributor has lost the frame phase, and every block is lost
+until six frames after the last accepted block, when a start sets a new phase
+(five or six blocks in a back-to-back stream). From release 1.4 such a start,
+which includes one inside an accepted block other than on its frame boundary,
+also sets the sticky OVERRUN bit (STATUS[11]). Each of them counts once in
+REFUSED_COUNT and sets REFUSED.
 
 Inside an accepted block a sample with in_valid low is taken as zero and sets the
 sticky GAP bit. in_valid outside an accepted block is ignored. in_valid and
@@ -171,8 +174,12 @@ every block and every overlap (the latency). Back-to-back blocks leave 4,096
 cycles apart.
 
 Enable and drain. Clearing ENABLE stops new blocks, lets those in flight finish
-and sets IDLE once the pipeline is empty. The configuration copies used by the
-data path are loaded only while IDLE is 1.
+and sets IDLE once the pipeline is empty. A CTRL write acts on block-starts at
+the pin from the core_clk cycle before its bvalid rises. If S is the cycle of
+the last accepted in_start, IDLE is 0 from the cycle of in_accept of a block
+that starts from idle until S + 24,577, and 1 from S + 24,578. A STATUS read
+returns the value in the core_clk cycle that ends at its address handshake.
+The configuration copies used by the data path are loaded only while IDLE is 1.
 
 A block counts as in flight for six frames from its in_start, which covers the
 latency and its output, and bubble frames keep the frame phase until then. If
@@ -322,14 +329,17 @@ Every access gets OKAY except these, which get SLVERR and change nothing:
 * a write to ID, ACCEPTED or REFUSED_COUNT;
 * a write with wstrb other than 4'hF to RESPONSE;
 * a write to OVERLAP, SCALE or SHIFT while IDLE is 0;
-* a write to OVERLAP with a value outside 256 to 2,048;
+* a write to OVERLAP whose bits [11:0], merged byte by byte into the old
+  value, fall outside 256 to 2,048;
 * a read or write of RESPONSE while IDLE is 0 or while the core domain is in
   reset;
 * a write to STATUS, or from release 1.1 to SAT_UNITS, while the core domain
   is in reset.
 
 A read of STATUS or SAT_UNITS while the core domain is in reset gets OKAY, and
-SAT_UNITS and the sticky bits of STATUS, OVERRUN included, then read 0. In
+SAT_UNITS and the sticky bits of STATUS, OVERRUN included, then read 0. While the
+core domain is in reset, IDLE reads 1, so writes to OVERLAP, SCALE and SHIFT get
+OKAY. In
 release 1.0, 0x0020 is not in the table, so every access to it gets SLVERR.
 
 Writes to CTRL, OVERLAP, SCALE and SHIFT honour wstrb byte by byte.
@@ -383,17 +393,20 @@ An AXI access that is waiting for the core domain when the core domain takes
 the reset ends with SLVERR. One that the core domain acted on before ends with
 OKAY, or with SLVERR if the reset falls in the one cycle between a write's
 issue and the cfg_clk edge that sees its acknowledge (the write is then done).
-The response memory keeps its contents. The first block-start in the first
-cycle after the reset ends is accepted if ENABLE is set.
+The response memory keeps its contents. A block-start sampled at the fourth
+rising edge after the pin rises, or later, is accepted if ENABLE is set, and one
+sampled earlier is ignored and not counted.
 
 A cfg reset alone returns CTRL, OVERLAP, SCALE and SHIFT to their reset values,
 which clears ENABLE, so blocks in flight finish with the configuration they
 started with and no new block is accepted. Until the engine has been idle once
 after the reset, every block-start is refused even if ENABLE is set again: the
 copies load from the registers only while idle, and a block accepted before
-that would run with settings that the registers no longer show. The AXI slave
-accepts no transfer while cfg_rst_n or its synchronized copy is low, and drops
-any response it had not yet given. The handshake with the core domain is
+that would run with settings that the registers no longer show. If S is the
+cycle of the last accepted in_start, block-starts are accepted again from
+S + 24,578, or, if the engine was idle, as soon as ENABLE is set again. The AXI
+slave accepts no transfer while cfg_rst_n or its synchronized copy is low, and
+drops any response it had not yet given. The handshake with the core domain is
 cleared at both ends, and the core end acts on no request while the cfg reset
 is applied, so a request cleared at one end first is never taken for a new one.
 The first AXI access in the first cfg_clk cycle after the reset ends is served

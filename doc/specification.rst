@@ -6,9 +6,9 @@ from one polarization of a coherent receiver. It takes one 10-bit I/Q sample
 per cycle of an 850 MHz clock, in blocks of 4,096 samples that overlap by 256
 to 2,048 samples. Each block is transformed, every frequency bin is multiplied
 by a stored dispersion response, and the block is transformed back. The output
-corner turn drops the overlap, so 4,096 minus the overlap samples leave per
-block. The receiver DSP carries 256 copies, so the engine is hardened once, as
-one flat block, on ASAP7 with RVT and LVT cells only.
+stage drops the overlap, so 4,096 minus the overlap samples leave per block.
+The receiver DSP carries 256 copies, so the engine is hardened once, as one
+flat block, on ASAP7 with RVT and LVT cells only.
 
 The ports, registers and block protocol are given in ``doc/interface.rst``, and
 the floorplan in ``doc/floorplan.rst``.
@@ -72,7 +72,7 @@ corner turns reorder data. Nothing else needs a reorder buffer.
      - 64b + j
    * - 11
      - u_ct3
-     - output corner turn, drops the overlap
+     - output corner turn, to natural order
      - 64b + a
 
 Here j is the position in a column FFT's output, which carries frequency
@@ -244,7 +244,9 @@ and rnd(v, 0) = v.
 Output
 ~~~~~~
 
-Each output component is sat10(rnd(y, 7)) of the column IFFT's result y.
+Each output component is sat10(rnd(y, 7)) of the column IFFT's result y. The
+output stage u_output rounds every sample of a block and then drops the
+overlap.
 
 Saturation by unit
 ~~~~~~~~~~~~~~~~~~
@@ -259,7 +261,8 @@ which it clamped a live value. In release 1.0 only the OR of the eight flags
 reaches STATUS.SAT. From release 1.1 each flag also sets its own SAT_UNITS bit,
 in the same core cycle. A clamp in a butterfly or in a factor of a 64-point FFT
 counts for that FFT, and the sat10 of the output rounding counts for u_output.
-The corner turns never clamp.
+u_output counts a clamp of every sample of an accepted block, including the
+overlap that does not leave the engine. The corner turns never clamp.
 
 For example, a DC block with I = 31 and Q = 0 at SCALE 0x00003F and SHIFT 20
 reaches only bin 0. The unscaled row FFT doubles it six times and clamps once,
