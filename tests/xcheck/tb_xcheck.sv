@@ -133,6 +133,7 @@ module tb_xcheck;
   logic [31:0] scale_default;
   logic [31:0] shift_default;
   logic [31:0] revision;
+  logic [31:0] id_value;
 
   initial begin
     // Resets start unknown with the clocks running, so that a gated flop
@@ -164,10 +165,13 @@ module tb_xcheck;
       $finish;
     end
     // +sat_units: the release 1.1 map, with SAT_UNITS and ID version 1.1;
-    // +revision=N: a metal revision in ID[3:0]
+    // +revision=N: a metal revision in ID[3:0]; +id=H: the whole ID
     registers[0] = '{"ID", 16'h0000, $test$plusargs("sat_units") ? 32'h0CDE_0110 : 32'h0CDE_0100};
     if ($value$plusargs("revision=%h", revision)) begin
       registers[0].value[3:0] = revision[3:0];
+    end
+    if ($value$plusargs("id=%h", id_value)) begin
+      registers[0].value = id_value;
     end
     registers[1] = '{"CTRL", 16'h0004, 32'h0};
     registers[2] = '{"STATUS", 16'h0008, 32'h1};
