@@ -17,46 +17,99 @@ GRADE_SRC := $(BUILD)/grade/src
 # islands and release 1.1's pins, in a variant of its own
 SPARES ?=
 SPARES_SRC := $(BUILD)/spares/src
+# Releases 1.5 and 1.6 (make SPARES=1 FIX=1 TARGET, make GRADE=1g FIX=1
+# TARGET): the release 1.4 and release 1.2 RTL with the AXI slave acting
+# only on transfers that completed at the pins, each laid out again as a new
+# base in a variant of its own with the settings of the layout it replaces
+FIX ?=
+RELEASE_1_5_SRC := $(BUILD)/release_1_5/src
+RELEASE_1_6_SRC := $(BUILD)/release_1_6/src
+ifneq ($(FIX),)
+ifneq ($(FIX),1)
+$(error FIX must be empty or 1)
+endif
+ifeq ($(SPARES)$(GRADE),)
+$(error FIX=1 needs SPARES=1, for release 1.5, or GRADE=1g, for release 1.6)
+endif
+endif
 ifneq ($(SPARES),)
 ifneq ($(SPARES)$(GRADE),1)
 $(error SPARES must be empty or 1, and not given with GRADE)
 endif
-SIGNOFF_CONFIG ?= signoff/cde_engine_spares.toml
-RTL_FILES := $(SPARES_SRC)/rtl/cde_pkg.sv $(filter-out $(SPARES_SRC)/rtl/cde_pkg.sv,$(sort $(patsubst rtl/%,$(SPARES_SRC)/rtl/%,$(RTL_10)) $(SPARES_SRC)/rtl/cde_metal_revision.sv))
-RTL_SOURCES := $(SPARES_SRC)/design.json
+ifneq ($(FIX),)
+SIGNOFF_CONFIG ?= signoff/cde_engine_1_5.toml
+LAYOUT_SRC := $(RELEASE_1_5_SRC)
+SYNTH_DIR := $(BUILD)/synth/release_1_5
+FLOW_VARIANT := release_1_5
+CHECKS := $(BUILD)/checks_1_5
+SIGNOFF_OUT := $(BUILD)/signoff_1_5
+XCHECK_ARGS := +sat_units +id=0CDE0120
 FUNC_SDC := sdc/cde_engine_func.sdc
-FLOW_CONFIG := flow/config_spares.mk
+SHIFT_SDC := sdc/cde_engine_shift.sdc
+else
+SIGNOFF_CONFIG ?= signoff/cde_engine_spares.toml
+LAYOUT_SRC := $(SPARES_SRC)
 SYNTH_DIR := $(BUILD)/synth/spares
 FLOW_VARIANT := spares
 CHECKS := $(BUILD)/checks_spares
-PLACE_TARGET := 71000
 SIGNOFF_OUT := $(BUILD)/signoff_spares
 XCHECK_ARGS := +sat_units
+FUNC_SDC := sdc/frozen/cde_engine_func.sdc
+SHIFT_SDC := sdc/frozen/cde_engine_shift.sdc
+endif
+RTL_FILES := $(LAYOUT_SRC)/rtl/cde_pkg.sv $(filter-out $(LAYOUT_SRC)/rtl/cde_pkg.sv,$(sort $(patsubst rtl/%,$(LAYOUT_SRC)/rtl/%,$(RTL_10)) $(LAYOUT_SRC)/rtl/cde_metal_revision.sv))
+RTL_SOURCES := $(LAYOUT_SRC)/design.json
+FLOW_CONFIG := flow/config_spares.mk
+PLACE_TARGET := 71000
 # The revision field's tie cells are instances in the RTL
 XCHECK_CELLS = $(CHECKS)/cells/asap7_lvt.v
 FLOORPLAN_DEPS := flow/spares.tcl flow/pins_fixed.tcl flow/pins_1_1.txt
 PLACE_DEPS := flow/place_skip_io.tcl
 ECO_DEPS := flow/scan_ends.tcl
 else ifeq ($(GRADE),1g)
-SIGNOFF_CONFIG ?= signoff/cde_engine_1g.toml
-RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_10))
-RTL_SOURCES := $(GRADE_SRC)/design.json
+ifneq ($(FIX),)
+SIGNOFF_CONFIG ?= signoff/cde_engine_1_6.toml
+LAYOUT_SRC := $(RELEASE_1_6_SRC)
+SYNTH_DIR := $(BUILD)/synth/release_1_6
+FLOW_VARIANT := release_1_6
+CHECKS := $(BUILD)/checks_1_6
+SIGNOFF_OUT := $(BUILD)/signoff_1_6
+XCHECK_ARGS := +sat_units +id=0CDE0130
+FLOW_CONFIG := flow/config_1_6.mk
+FLOW_CONFIG_BASE := flow/config_1g.mk
+FLOORPLAN_DEPS := flow/config_1g.mk flow/pins_fixed.tcl flow/pins_1_2.txt
+PLACE_DEPS := flow/place_skip_io.tcl
+# The hold ECO keeps 12 ps at the input port flops, 2 ps over the other
+# ends, against the 10 ps that the integration notes promise there
+PORT_HOLD_UNCERTAINTY := 10
+PORT_LVT_FIRST := 1
 FUNC_SDC := sdc/cde_engine_1g_func.sdc
-FLOW_CONFIG := flow/config_1g.mk
+SHIFT_SDC := sdc/cde_engine_shift.sdc
+SYNTH_SDC := $(BUILD)/release_1_6/synth.sdc
+else
+SIGNOFF_CONFIG ?= signoff/cde_engine_1g.toml
+LAYOUT_SRC := $(GRADE_SRC)
 SYNTH_DIR := $(BUILD)/synth/grade1g
 FLOW_VARIANT := grade1g
 CHECKS := $(BUILD)/checks_1g
-PLACE_TARGET := 79000
-SYNTH_SDC := $(BUILD)/grade/synth.sdc
-SYNTH_EFFORT := high
 SIGNOFF_OUT := $(BUILD)/signoff_1g
 XCHECK_ARGS := +sat_units
+FLOW_CONFIG := flow/config_1g.mk
+FUNC_SDC := sdc/frozen/cde_engine_1g_func.sdc
+SHIFT_SDC := sdc/frozen/cde_engine_shift.sdc
+SYNTH_SDC := $(BUILD)/grade/synth.sdc
+endif
+RTL_FILES := $(patsubst rtl/%,$(LAYOUT_SRC)/rtl/%,$(RTL_10))
+RTL_SOURCES := $(LAYOUT_SRC)/design.json
+PLACE_TARGET := 79000
+SYNTH_EFFORT := high
 ECO_CONSTANT_NET_SLEW := 1
 else ifeq ($(GRADE),)
 SIGNOFF_CONFIG ?= signoff/cde_engine.toml
 RTL_FILES ?= $(RTL_10)
 RTL_SOURCES = $(RTL_FILES)
-FUNC_SDC := sdc/cde_engine_func.sdc
+FUNC_SDC := sdc/frozen/cde_engine_func.sdc
+SHIFT_SDC := sdc/frozen/cde_engine_shift.sdc
 FLOW_CONFIG := flow/config.mk
 SYNTH_DIR := $(BUILD)/synth/rotators$(ROTATORS)
 FLOW_VARIANT := rotators$(ROTATORS)
@@ -87,7 +140,7 @@ REPORT = RESULTS=$(RESULTS) SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
-  SYNTH_NETLIST=$(abspath $(NETLIST))
+  SYNTH_NETLIST=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
 
 .PHONY: libs synth floorplan place cts route eco final picture-route signoff check check-bad equiv early congestion picture ci clean
 
@@ -98,7 +151,10 @@ $(LIBS_MK): flow/scripts/derive_libs.tcl
 
 # Synthesis
 # The grade's synthesis reads its functional constraints with a setup margin.
-$(BUILD)/grade/synth.sdc: sdc/cde_engine_1g_func.sdc sdc/cde_engine_1g_synth_margin.sdc
+$(BUILD)/grade/synth.sdc: sdc/frozen/cde_engine_1g_func.sdc sdc/cde_engine_1g_synth_margin.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+$(BUILD)/release_1_6/synth.sdc: sdc/cde_engine_1g_func.sdc sdc/cde_engine_1g_synth_margin.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
@@ -152,7 +208,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route_pre.tcl flow/port_paths.
 # slew of the scan_en and scan_mode trees.
 ECO_HOLD_MARGIN ?= 10
 CLOCK_PAIR_SKEW := $(shell sed -n 's/^export CLOCK_PAIR_SKEW = //p' flow/config.mk)
-FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG))
+FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG) $(FLOW_CONFIG_BASE))
 TIMING_SETTINGS = PARASITICS_BEFORE_SDC=$(call FLOW_SETTING,PARASITICS_BEFORE_SDC) \
   SETUP_SLACK_MARGIN=$(call FLOW_SETTING,SETUP_SLACK_MARGIN) \
   INPUT_PORT_FLOP_CELL=$(call FLOW_SETTING,INPUT_PORT_FLOP_CELL)
@@ -162,6 +218,7 @@ $(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/port_paths.tcl $(
 	mkdir -p $(CHECK_DIR) $(LOGS)
 	$(REPORT) REPORTS=$(abspath $(CHECK_DIR)) DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ROUNDS=$(ECO_ROUNDS) CLOCK_PAIR_SKEW=$(CLOCK_PAIR_SKEW) ECO_CONSTANT_NET_SLEW=$(ECO_CONSTANT_NET_SLEW) \
+	  PORT_HOLD_UNCERTAINTY=$(PORT_HOLD_UNCERTAINTY) PORT_LVT_FIRST=$(PORT_LVT_FIRST) \
 	  SCAN_ENDS_NEAR_MEAN=$(call FLOW_SETTING,SCAN_ENDS_NEAR_MEAN) \
 	  $(TIMING_SETTINGS) $(LAYOUT_BATCH) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_4_eco.log; exit 1)
@@ -190,17 +247,16 @@ picture-route: $(RESULTS)/6_final.gds
 
 # Every stage from a clean build to GDS for every release, each with its whole
 # sign-off and our own checks, and last the comparison of every release's
-# views and final DEF with the SHA-256 tables of its notes. Three chains of
+# views and final DEF with the SHA-256 tables of its notes. Four chains of
 # releases that share no stage run side by side: 1.0 and the 1.1 ECO on it,
-# the 1 GHz grade, and 1.3 with the 1.4 metal fix on it. Each layout runs at
-# THREADS threads, and the whole sign-off runs take turns through one lock,
-# so only one runs at a time. The grade and 1.3 are held against the final
-# DEFs and abstracts of 1.0 and 1.1, so the first chain writes those first
-# and the others wait for its marks, and write their own views while the
-# sign-off runs of the others hold the lock. The checks run even when a
-# sign-off fails,
-# and any failure fails the target. SIGNOFF_FLAGS (--release) apply to
-# every release.
+# the 1 GHz grades 1.2 and 1.6, 1.3 with the 1.4 metal fix on it, and 1.5.
+# Each layout runs at THREADS threads, and the whole sign-off runs take turns
+# through one lock, so only one runs at a time. The others are held against
+# the final DEFs and abstracts of 1.0 and 1.1, so the first chain writes those
+# first and the others wait for its marks, and write their own views while
+# the sign-off runs of the others hold the lock. The checks run even when a
+# sign-off fails, and any failure fails the target. SIGNOFF_FLAGS (--release)
+# apply to every release.
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_SAT_OUT ?= $(BUILD)/signoff_sat
 SIGNOFF_FLAGS ?=
@@ -217,13 +273,15 @@ BASE_VIEWS_MARK := $(BUILD)/base_views.mark
 # $(call wait_mark,MARK,WHAT) waits up to two hours for a mark
 wait_mark = for minute in $$(seq 120); do test -e $(1) && break; sleep 60; done; \
   grep -q "^written" $(1) || { echo "the $(2) of releases 1.0 and 1.1 are missing"; status=1; };
-RELEASE_CHAINS := release-1-0-1-1 release-1-2 release-1-3-1-4
+RELEASE_CHAINS := release-1-0-1-1 release-1-2-1-6 release-1-3-1-4 release-1-5
 .PHONY: $(RELEASE_CHAINS)
 signoff:
 	$(MAKE) clean
 	$(MAKE) libs eco-src eco-cases
 	$(MAKE) GRADE=1g grade-src
 	$(MAKE) SPARES=1 spares-src revision1-src
+	$(MAKE) SPARES=1 FIX=1 release-1-5-src
+	$(MAKE) GRADE=1g FIX=1 release-1-6-src
 	status=0; pids=""; \
 	for chain in $(RELEASE_CHAINS); do \
 	  $(MAKE) --no-print-directory $$chain > $(BUILD)/$$chain.log 2>&1 & pids="$$pids $$!"; \
@@ -245,13 +303,29 @@ release-1-0-1-1:
 	$(MAKE) eco-checks eco-bench || status=1; \
 	exit $$status
 
-release-1-2:
+# Release 1.6 is held against the final DEF and abstract of release 1.2
+release-1-2-1-6:
 	status=0; \
 	$(MAKE) GRADE=1g final || status=1; \
+	$(MAKE) GRADE=1g FIX=1 final || status=1; \
 	$(call wait_mark,$(BASE_VIEWS_MARK),final layouts and views) \
 	$(MAKE) GRADE=1g handoff handoff-bad || status=1; \
+	$(MAKE) GRADE=1g FIX=1 handoff handoff-bad || status=1; \
 	$(call signoff_level,signoff/cde_engine_1g.toml,$(BUILD)/signoff_1g,$(GRADE_SIGNOFF_FLAGS)) \
 	$(MAKE) GRADE=1g check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs grade-random-start || status=1; \
+	$(call signoff_level,signoff/cde_engine_1_6.toml,$(BUILD)/signoff_1_6,$(GRADE_SIGNOFF_FLAGS)) \
+	$(MAKE) GRADE=1g FIX=1 check checks margins timing-sessions grade-unit grade-refusal grade-mutant-proofs \
+	  grade-random-start || status=1; \
+	exit $$status
+
+release-1-5:
+	status=0; \
+	$(MAKE) SPARES=1 FIX=1 final || status=1; \
+	$(call wait_mark,$(BASE_VIEWS_MARK),final layouts and views) \
+	$(MAKE) SPARES=1 FIX=1 handoff handoff-bad || status=1; \
+	$(call signoff_level,signoff/cde_engine_1_5.toml,$(BUILD)/signoff_1_5,$(SIGNOFF_FLAGS)) \
+	$(MAKE) SPARES=1 FIX=1 check checks margins spare-check spare-check-bad withdrawn-bench withdrawn-bench-bad \
+	  || status=1; \
 	exit $$status
 
 release-1-3-1-4:
@@ -271,7 +345,7 @@ release-1-3-1-4:
 # Floorplan and scan targets on the placed design
 check: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECK_DIR)
-	RESULTS=$(RESULTS) FLOW_CONFIG=$(FLOW_CONFIG) CHECK_DB=$(RESULTS)/3_place.odb \
+	RESULTS=$(RESULTS) FLOW_CONFIG="$(FLOW_CONFIG) $(FLOW_CONFIG_BASE)" CHECK_DB=$(RESULTS)/3_place.odb \
 	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_floorplan.log 2>&1 \
 	  || (grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log; exit 1)
 	grep -E "^(FAIL|ok)|check_floorplan" $(CHECK_DIR)/check_floorplan.log
@@ -283,7 +357,7 @@ check-bad: $(RESULTS)/3_place.odb
 	mkdir -p $(CHECK_DIR)
 	RESULTS=$(RESULTS) BAD_DB=$(abspath $(CHECK_DIR))/bad.odb \
 	  $(LAYOUT_BATCH) tests/cases/floorplan_bad/make_bad.tcl > $(CHECK_DIR)/make_bad.log 2>&1
-	if RESULTS=$(RESULTS) FLOW_CONFIG=$(FLOW_CONFIG) CHECK_DB=$(CHECK_DIR)/bad.odb \
+	if RESULTS=$(RESULTS) FLOW_CONFIG="$(FLOW_CONFIG) $(FLOW_CONFIG_BASE)" CHECK_DB=$(CHECK_DIR)/bad.odb \
 	  $(LAYOUT_BATCH) flow/scripts/check_floorplan.tcl > $(CHECK_DIR)/check_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	grep -E "^FAIL" $(CHECK_DIR)/check_bad.log
@@ -327,15 +401,18 @@ picture: $(RESULTS)/3_place.odb
 # broken RTL copies, the mutant proofs, the random-start run, the release 1.1
 # and 1 GHz grade patches with their sign-off source checks and the grade's
 # unit and refusal benches, the release 1.4 patch with its bench and the
-# bench's broken copies, beside the layouts of release 1.0 and of the
-# grade through placement, each with its own checks, the reset path check,
-# the equivalence check and sign-off's early checks, and release 1.3's
-# placement with its floorplan, reset path and spare checks
+# bench's broken copies, the patches of releases 1.5 and 1.6 with their
+# sign-off source checks, the withdrawn test and its broken copies and the
+# refusal bench of 1.6, beside the layouts of releases 1.0, 1.2, 1.3, 1.5 and
+# 1.6 through placement, each with its floorplan and reset path checks, and
+# with the equivalence check and sign-off's early checks on all but 1.3
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) eco-src eco-cases
 	$(MAKE) GRADE=1g grade-src
 	$(MAKE) SPARES=1 spares-src revision1-src
+	$(MAKE) SPARES=1 FIX=1 release-1-5-src
+	$(MAKE) GRADE=1g FIX=1 release-1-6-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 6 \
 	  > $(BUILD)/signoff_ci.log 2>&1 & function_checks=$$!; \
 	$(MAKE) unit review-bad mutant-proofs random-start > $(BUILD)/unit.log 2>&1 & unit_tests=$$!; \
@@ -344,20 +421,29 @@ ci:
 	  && signoff run signoff/cde_engine_spares.toml --only lock,design,bench --out $(BUILD)/signoff_spares_ci -j 3 \
 	  && signoff run signoff/cde_engine_revision1.toml --only lock,design,bench --out $(BUILD)/signoff_revision1_ci -j 3 \
 	  && $(MAKE) SPARES=1 revision1-bench revision1-bench-bad \
-	  && $(MAKE) GRADE=1g grade-unit grade-refusal grade-refusal-bad grade-random-start; } \
+	  && $(MAKE) GRADE=1g grade-unit grade-refusal grade-refusal-bad grade-random-start \
+	  && signoff run signoff/cde_engine_1_5.toml --only lock,design,bench --out $(BUILD)/signoff_1_5_ci -j 3 \
+	  && signoff run signoff/cde_engine_1_6.toml --only lock,design,bench --out $(BUILD)/signoff_1_6_ci -j 3 \
+	  && $(MAKE) SPARES=1 FIX=1 withdrawn-bench withdrawn-bench-bad \
+	  && $(MAKE) GRADE=1g FIX=1 grade-refusal; } \
 	  > $(BUILD)/release_checks_ci.log 2>&1 & release_checks=$$!; \
 	$(MAKE) GRADE=1g place check check-bad reset-paths equiv early > $(BUILD)/grade_layout_ci.log 2>&1 & grade_layout=$$!; \
 	$(MAKE) SPARES=1 place check reset-paths spare-check-placed spare-check-bad > $(BUILD)/spares_layout_ci.log 2>&1 & spares_layout=$$!; \
+	$(MAKE) SPARES=1 FIX=1 place check reset-paths spare-check-placed equiv early > $(BUILD)/release_1_5_layout_ci.log 2>&1 & layout_1_5=$$!; \
+	$(MAKE) GRADE=1g FIX=1 place check reset-paths equiv early > $(BUILD)/release_1_6_layout_ci.log 2>&1 & layout_1_6=$$!; \
 	layout=0; $(MAKE) place check check-bad reset-paths equiv early || layout=1; \
 	wait $$function_checks; function=$$?; \
 	wait $$unit_tests; unit=$$?; \
 	wait $$release_checks; release=$$?; \
 	wait $$grade_layout; grade=$$?; \
 	wait $$spares_layout; spares=$$?; \
+	wait $$layout_1_5; fix_1_5=$$?; \
+	wait $$layout_1_6; fix_1_6=$$?; \
 	cat $(BUILD)/unit.log $(BUILD)/signoff_ci.log $(BUILD)/release_checks_ci.log $(BUILD)/grade_layout_ci.log \
-	  $(BUILD)/spares_layout_ci.log; \
-	failed=$$(( (function != 0) + (unit != 0) + (release != 0) + (layout != 0) + (grade != 0) + (spares != 0) )); \
-	echo "ci: $$(( 6 - failed )) passed, $$failed failed"; \
+	  $(BUILD)/spares_layout_ci.log $(BUILD)/release_1_5_layout_ci.log $(BUILD)/release_1_6_layout_ci.log; \
+	failed=$$(( (function != 0) + (unit != 0) + (release != 0) + (layout != 0) + (grade != 0) + (spares != 0) \
+	  + (fix_1_5 != 0) + (fix_1_6 != 0) )); \
+	echo "ci: $$(( 8 - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 clean:
@@ -368,6 +454,8 @@ include handoff.mk
 include eco.mk
 include grade.mk
 include revision1.mk
+include withdrawn.mk
+include eco/withdrawn/bench.mk
 include spares.mk
 include spares_checks.mk
 include metal_fix.mk

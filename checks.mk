@@ -16,7 +16,7 @@ unit:
 	python3 model/test_model.py
 	for bench in tests/unit/*/run.sh; do sh $$bench || exit 1; done
 
-checks: scan-sim xcheck reset-paths vt-mix clock-report place-summary clock-pair
+checks: scan-sim xcheck reset-paths vt-mix clock-report place-summary clock-pair sram-hold
 
 # The top-level bench must fail each broken copy of the RTL that
 # tests/review/make_variant.py writes for the second review's cases, in the
@@ -151,6 +151,25 @@ clock-pair: $(RESULTS)/6_final.gds
 	    || { grep -E "^(Clock pair|FAIL|clock_pair_skew)" $(CHECKS)/clock_pair/$$name.log; exit 1; }; \
 	done
 	grep -h -E "^(Clock pair|clock_pair_skew)" $(CHECKS)/clock_pair/slow.log $(CHECKS)/clock_pair/fast.log
+
+# Worst hold into the SRAMs at FF on the final layout, with the SRAM's hold
+# check derated as the constraints give it, and again with that check
+# tripled, where it must fail
+sram-hold: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)/sram_hold
+	corner=fast:FF; $(CORNER_SPEF); \
+	CORNER=fast CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=$(FUNC_SDC) \
+	  LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/sram_hold.tcl > $(CHECKS)/sram_hold/fast.log 2>&1 \
+	  || { grep -E "^(FAIL|Error)" $(CHECKS)/sram_hold/fast.log; exit 1; }; \
+	grep "^sram_hold" $(CHECKS)/sram_hold/fast.log; \
+	{ cat $(FUNC_SDC); echo "set_timing_derate -early -cell_check 3.0 [get_lib_cells */fakeram7_2048x39]"; } \
+	  > $(CHECKS)/sram_hold/tripled.sdc; \
+	if CORNER=fast CHECK_DB=$(RESULTS)/6_final.odb SPEF=$$spef SDC=$(CHECKS)/sram_hold/tripled.sdc \
+	  LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
+	  $(LAYOUT_BATCH) flow/scripts/sram_hold.tcl > $(CHECKS)/sram_hold/tripled.log 2>&1; then \
+	  echo "sram-hold: passed with the SRAM's hold check tripled"; exit 1; fi; \
+	grep -m1 "^FAIL" $(CHECKS)/sram_hold/tripled.log | sed 's/^/sram-hold, hold check tripled: /'
 
 margins: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)/margins

@@ -53,7 +53,7 @@
   "model": "model/cde_model.py",
   "macros": ["fakeram7_2048x39"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/cde_engine_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["sdc/frozen/cde_engine_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

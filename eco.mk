@@ -23,10 +23,10 @@ ECO_SYNTH := $(BUILD)/eco/synth
 ECO_RTL = $(ECO_SRC)/rtl/cde_pkg.sv $(filter-out $(ECO_SRC)/rtl/cde_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/cde_engine.v
-$(ECO_SYNTH)/cde_engine.v: $(ECO_SRC)/design.json $(LIBS_MK) sdc/cde_engine_func.sdc tools/synth.tcl
+$(ECO_SYNTH)/cde_engine.v: $(ECO_SRC)/design.json $(LIBS_MK) sdc/frozen/cde_engine_func.sdc tools/synth.tcl
 	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
 	LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" DONT_USE_CELLS="$(DONT_USE)" \
-	  RTL_FILES="$(ECO_RTL)" SYNTH_SDC=sdc/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) \
+	  RTL_FILES="$(ECO_RTL)" SYNTH_SDC=sdc/frozen/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_RUN) $(ECO_SYNTH) $(ROTATORS) > $(ECO_SYNTH)/synth.log 2>&1 \
 	  || (tail -30 $(ECO_SYNTH)/synth.log; exit 1)
 
@@ -97,7 +97,7 @@ ECO_ALONE := $(BUILD)/eco/alone
 eco-patch-size: $(ECO_SRC)/design.json $(LIBS_MK)
 	rm -rf $(ECO_ALONE) && mkdir -p $(ECO_ALONE)
 	LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" DONT_USE_CELLS="$(DONT_USE)" \
-	  RTL_FILES="$(ECO_SRC)/rtl/cde_pkg.sv eco/sat_units_alone.sv" SYNTH_SDC=sdc/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) \
+	  RTL_FILES="$(ECO_SRC)/rtl/cde_pkg.sv eco/sat_units_alone.sv" SYNTH_SDC=sdc/frozen/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_ALONE_RUN) $(ECO_ALONE) cde_sat_units_alone > $(ECO_ALONE)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_ALONE)/synth.log; exit 1)
 	cells=$$(awk '/ cells$$/ {print $$1; exit}' $(ECO_ALONE)/cell_usage.txt); \
@@ -127,7 +127,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(CELL_MODELS)
 	$(call xcheck_run,eco_rtl,tests/xcheck/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(ECO_RTL) +sat_units)
 	$(call xcheck_run,eco_final,-nospecify $(CELL_MODELS) $(SRAM_MODEL) $(ECO_RESULTS)/6_final.v +sat_units)
 	mkdir -p $(ECO_CHECK_DIR)
-	CHECK_DB=$(ECO_RESULTS)/6_final.odb SDC=sdc/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb SDC=sdc/frozen/cde_engine_func.sdc LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" \
 	  $(LAYOUT_BATCH) flow/scripts/check_reset_paths.tcl > $(ECO_CHECK_DIR)/reset_paths.log 2>&1 \
 	  || (grep -E "^(FAIL|reset_paths)" $(ECO_CHECK_DIR)/reset_paths.log; exit 1)
 	grep -E "^reset_paths" $(ECO_CHECK_DIR)/reset_paths.log
@@ -135,7 +135,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds $(CELL_MODELS)
 	for corner in slow:SS fast:FF; do \
 	  name=$${corner%:*}; spef=$(BUILD)/signoff_sat/parasitics/$${corner#*:}.spef; \
 	  [ $$spef -nt $(ECO_RESULTS)/6_final.def ] || spef=$(ECO_RESULTS)/6_final.spef; \
-	  CORNER=$$name CHECK_DB=$(ECO_RESULTS)/6_final.odb SPEF=$$spef SDC=sdc/cde_engine_func.sdc \
+	  CORNER=$$name CHECK_DB=$(ECO_RESULTS)/6_final.odb SPEF=$$spef SDC=sdc/frozen/cde_engine_func.sdc \
 	    OUT=$(abspath $(ECO_CHECKS)/clock_pair) MIN_SKEW=$(CLOCK_PAIR_MIN) \
 	    LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
 	    $(LAYOUT_BATCH) flow/scripts/clock_pair_skew.tcl > $(ECO_CHECKS)/clock_pair/$$name.log 2>&1 \
@@ -175,7 +175,7 @@ eco-paths: $(ECO_RESULTS)/6_final.gds
 	for layout in 1.0:$(RESULTS) 1.1:$(ECO_RESULTS); do \
 	  release=$${layout%%:*}; results=$${layout#*:}; \
 	  for corner in slow fast; do \
-	    CORNER=$$corner CHECK_DB=$$results/6_final.odb SPEF=$$results/6_final.spef SDC=sdc/cde_engine_func.sdc \
+	    CORNER=$$corner CHECK_DB=$$results/6_final.odb SPEF=$$results/6_final.spef SDC=sdc/frozen/cde_engine_func.sdc \
 	      LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_MACRO="$(LIBS_MACRO)" \
 	      $(LAYOUT_BATCH) flow/scripts/eco_paths.tcl > $(ECO_CHECKS)/paths/$${release}_$$corner.log 2>&1 \
 	      || { grep -E "^(FAIL|Error)" $(ECO_CHECKS)/paths/$${release}_$$corner.log; exit 1; }; \

@@ -13,10 +13,11 @@ $(GRADE_SRC)/design.json: $(ECO_SRC)/cases.stamp $(GRADE_PATCHES) grade/grade_de
 	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
 	python3 grade/grade_design.py $(ECO_SRC)/design.json $@ $(ECO_SRC) $(GRADE_SRC)
 
-# Unit benches of the units that the grade changes, on its copy of the RTL
-GRADE_UNIT := $(BUILD)/grade/unit
+# Unit benches of the units that the grade changes, on the copy of the RTL
+# of release 1.2, or of release 1.6 with FIX=1
+GRADE_UNIT := $(CHECKS)/unit
 .PHONY: grade-unit
-grade-unit: $(GRADE_SRC)/design.json
+grade-unit: $(LAYOUT_SRC)/design.json
 	for unit in fft twiddle response; do \
-	  UNIT_RTL=$(abspath $(GRADE_SRC)/rtl) UNIT_BUILD=$(abspath $(GRADE_UNIT)/$$unit) sh tests/unit/$$unit/run.sh || exit 1; \
+	  UNIT_RTL=$(abspath $(LAYOUT_SRC)/rtl) UNIT_BUILD=$(abspath $(GRADE_UNIT)/$$unit) sh tests/unit/$$unit/run.sh || exit 1; \
 	done

@@ -1,9 +1,68 @@
 # Hand-off views of the final layout, their checks, and the checks' own test on broken views
 
+# Releases 1.5 and 1.6 take the slots of releases 1.4 and 1.2, so each
+# abstract must have the size of its predecessor's and every signal pin on the
+# same layer with the same rectangle. Their pin tables are held as those of
+# release 1.3 and the grade are, the spare cells of 1.5 are counted apart in
+# the Vt tables, and the Liberty model's session is held to the slow corner.
+ifneq ($(FIX),)
+ifeq ($(GRADE),1g)
+HANDOFF := $(BUILD)/handoff_1_6
+HANDOFF_BAD := $(BUILD)/handoff_1_6_bad
+HANDOFF_RUN = the release 1.6 layout that make GRADE=1g FIX=1 final builds
+VT_DOC ?= doc/vt_mix_1_6.rst
+HANDOFF_TARGET ?= GRADE=1g FIX=1 handoff
+TABLES_TARGET ?= GRADE=1g FIX=1 handoff-tables
+PIN_TABLE_ARGS = --order-only --target "$(HANDOFF_TARGET)"
+PIN_BAD_KINDS := def_order def_edge
+FROZEN_CONFIG := flow/config_1g.mk
+RELEASE_LEF := $(BUILD)/handoff_1g/cde_engine.lef
+RELEASE_LEF_NAME := release 1.6
+RELEASE_LEF_REFERENCE := release 1.2
+else
+HANDOFF := $(BUILD)/handoff_1_5
+HANDOFF_BAD := $(BUILD)/handoff_1_5_bad
+HANDOFF_RUN = the release 1.5 layout that make SPARES=1 FIX=1 final builds
+VT_DOC ?= doc/vt_mix_1_5.rst
+HANDOFF_TARGET ?= SPARES=1 FIX=1 handoff
+TABLES_TARGET ?= SPARES=1 FIX=1 handoff-tables
+PIN_TABLE_ARGS = --fixed doc/pin_order.rst --target "$(HANDOFF_TARGET)"
+PIN_BAD_KINDS := def_pin def_order def_edge
+FROZEN_CONFIG := flow/config.mk
+RELEASE_LEF := $(BUILD)/handoff_sat/cde_engine.lef
+RELEASE_LEF_NAME := release 1.5
+RELEASE_LEF_REFERENCE := release 1.1
+MASTERS_ENV = MASTERS_OUT=$(HANDOFF_MASTERS) INSTANCES_OUT=$(HANDOFF_INSTANCES)
+VT_APART = --apart "spare cells=spare_*" --instances "final layout=$(HANDOFF_INSTANCES)"
+VT_PREAMBLE = Cells of the hand-off netlist and of the final layout database of $(HANDOFF_RUN), by threshold \
+  voltage. The spare cells (instances spare_*) are counted in tables of their own and left out of the others. The \
+  layout counts taps, decap and fill, which the netlist leaves out. make $(HANDOFF_TARGET) fails while these tables \
+  differ from the final layout, and make $(TABLES_TARGET) writes them again.
+endif
+PIN_DOC :=
+LEF_COMPARE = python3 signoff/scripts/compare_lef.py $(1) --reference $(RELEASE_LEF) --exact \
+  --name "$(RELEASE_LEF_NAME)" --reference-name "$(RELEASE_LEF_REFERENCE)" --output $(2)
+NETLIST_BAD_KINDS := netlist_function netlist_regs
+RELEASE_LEF_BAD_KINDS := lef_swap lef_edge lef_shift lef_layer
+RELEASE_LEF_CHECK = echo "== LEF against $(RELEASE_LEF_REFERENCE)'s: size, and every pin's layer and rectangle"; \
+  $(call LEF_COMPARE,$(HANDOFF)/cde_engine.lef,$(HANDOFF_LOGS)/lef_against_reference.txt) \
+  > $(HANDOFF_LOGS)/compare_lef.log 2>&1 || failed="$$failed lef-compare"; \
+  cat $(HANDOFF_LOGS)/compare_lef.log;
+LIBERTY_SESSION = python3 signoff/scripts/liberty_session.py $(1) $(2) --libs $(LIBS_SS) $(LIBS_MACRO) \
+  --voltage 0.63 --temperature 100
+LIBERTY_SESSION_CHECK = echo "== Liberty model written with the SS corner alone"; \
+  $(call LIBERTY_SESSION,$(HANDOFF_LOGS)/liberty.log,$(HANDOFF)/cde_engine_ss.lib) \
+  > $(HANDOFF_LOGS)/liberty_session.log 2>&1 || failed="$$failed liberty-session"; \
+  cat $(HANDOFF_LOGS)/liberty_session.log;
+LIBERTY_SESSION_BAD = awk -v lib=$(firstword $(LIBS_FF)) '{ print } /^read .*_SS_.*\.lib/ && !done { print "read " lib; done = 1 }' \
+  $(HANDOFF_LOGS)/liberty.log > $(HANDOFF_BAD)/liberty_fast.log || exit 1; \
+  expect_fail liberty_fast_corner $(call LIBERTY_SESSION,$(HANDOFF_BAD)/liberty_fast.log,$(HANDOFF)/cde_engine_ss.lib); \
+  sed 's/^\(\s*nom_voltage\s*:\s*\).*;/\10.77;/' $(HANDOFF)/cde_engine_ss.lib > $(HANDOFF_BAD)/liberty_voltage.lib || exit 1; \
+  expect_fail liberty_voltage $(call LIBERTY_SESSION,$(HANDOFF_LOGS)/liberty.log,$(HANDOFF_BAD)/liberty_voltage.lib);
 # The 1 GHz grade keeps the pin edges and order of release 1.0 on a larger
 # outline, so its pin table is held to doc/pin_order.rst with offsets free,
 # and its abstract is compared with release 1.0's.
-ifeq ($(GRADE),1g)
+else ifeq ($(GRADE),1g)
 HANDOFF := $(BUILD)/handoff_1g
 HANDOFF_BAD := $(BUILD)/handoff_1g_bad
 HANDOFF_RUN = the 1 GHz grade layout that make GRADE=1g final builds
@@ -149,7 +208,7 @@ VT_PREAMBLE ?= Cells of the hand-off netlist and of the final layout database of
   these tables differ from the final layout, and make $(TABLES_TARGET) writes them again.
 
 # Constraints of each mode, as MODE:FILE
-HANDOFF_SDCS = func:$(FUNC_SDC) shift:sdc/cde_engine_shift.sdc
+HANDOFF_SDCS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 HANDOFF_CHECKS := $(if $(LIBERTY_SESSION_CHECK),10,$(if $(RELEASE_LEF),9,8))
 
 .PHONY: handoff handoff-views handoff-check handoff-tables handoff-bad
@@ -362,11 +421,34 @@ handoff-bad:
 	echo "handoff-bad: $$(( total - count )) of $$total broken views failed their check$${failed:+, passed:$$failed}$${undecided:+, without a proof of the difference:$$undecided}"; \
 	test -z "$$failed"
 
+# SHA-256 rows of the views and the final DEF for the notes of a release,
+# from the views of the last make handoff, read back by the script that make
+# release-sums runs
+HANDOFF_SUMS_ROWS = $(HANDOFF_LOGS)/release_sums_rows.rst
+.PHONY: handoff-sums-table
+handoff-sums-table:
+	test -s $(HANDOFF)/SHA256SUMS || { echo "$@: make $(HANDOFF_TARGET) writes the views"; exit 1; }
+	sha256sum --quiet -c $(HANDOFF_LOGS)/final.sha256 \
+	  || { echo "$@: the final layout changed after its views were written; run make $(HANDOFF_TARGET) again"; exit 1; }
+	cd $(HANDOFF) && sha256sum --quiet -c SHA256SUMS \
+	  || { echo "$@: a view differs from SHA256SUMS; run make $(HANDOFF_TARGET) again"; exit 1; }
+	for view in $(RELEASE_VIEWS); do \
+	  echo "   * - \`\`$$view\`\`"; \
+	  echo "     - \`\`$$(sha256sum < $(HANDOFF)/$$view | cut -d' ' -f1)\`\`"; \
+	done > $(HANDOFF_SUMS_ROWS)
+	echo "   * - \`\`6_final.def\`\` (the final database as DEF, not a view)" >> $(HANDOFF_SUMS_ROWS)
+	echo "     - \`\`$$(sha256sum < $(RESULTS)/6_final.def | cut -d' ' -f1)\`\`" >> $(HANDOFF_SUMS_ROWS)
+	python3 signoff/scripts/release_sums.py $(HANDOFF_SUMS_ROWS) \
+	  $(call RELEASE_FILES,$(HANDOFF),$(FLOW_VARIANT)) > $(HANDOFF_SUMS_ROWS:.rst=.log)
+	tail -1 $(HANDOFF_SUMS_ROWS:.rst=.log)
+	cat $(HANDOFF_SUMS_ROWS)
+
 # Views and final DEF of each release against the SHA-256 tables of its
 # notes, from the views of the last make handoff, eco-handoff, GRADE=1g
-# handoff, SPARES=1 handoff and SPARES=1 revision1-handoff. Release 1.4
-# joins once REVISION1_NOTES names its notes. The bad case holds release
-# 1.0's views to the grade's notes.
+# handoff, SPARES=1 handoff, SPARES=1 revision1-handoff, SPARES=1 FIX=1
+# handoff and GRADE=1g FIX=1 handoff. Release 1.4 joins once REVISION1_NOTES
+# names its notes. The bad case holds release 1.0's views to the grade's
+# notes.
 RELEASE_VIEWS := cde_engine.gds cde_engine.lef cde_engine.v cde_engine_ss.lib cde_engine.spef \
   cde_engine_func.sdc cde_engine_shift.sdc vt_mix.rst pin_order.rst
 RELEASE_FILES = $(foreach view,$(RELEASE_VIEWS),$(view)=$(1)/$(view)) 6_final.def=$(FLOW_WORK)/results/asap7/cde_engine/$(2)/6_final.def
@@ -379,6 +461,8 @@ release-sums:
 	python3 signoff/scripts/release_sums.py doc/release_1_3.rst $(call RELEASE_FILES,$(BUILD)/handoff_spares,spares) || status=1; \
 	$(if $(REVISION1_NOTES),python3 signoff/scripts/release_sums.py $(REVISION1_NOTES) \
 	  $(call RELEASE_FILES,$(BUILD)/handoff_revision1,revision1) || status=1,echo "release sums: release 1.4 left out, REVISION1_NOTES names no notes yet"); \
+	python3 signoff/scripts/release_sums.py doc/release_1_5.rst $(call RELEASE_FILES,$(BUILD)/handoff_1_5,release_1_5) || status=1; \
+	python3 signoff/scripts/release_sums.py doc/release_1_6.rst $(call RELEASE_FILES,$(BUILD)/handoff_1_6,release_1_6) || status=1; \
 	exit $$status
 release-sums-bad:
 	if python3 signoff/scripts/release_sums.py doc/release_1_2.rst $(call RELEASE_FILES,$(BUILD)/handoff,rotators1) \

@@ -22,10 +22,10 @@ $(REVISION1_SRC)/design.json: $(SPARES_SRC)/design.json $(REVISION1_PATCHES) eco
 # the fixed netlist with it
 REVISION1_SYNTH := $(BUILD)/revision1/synth
 revision1-synth: $(REVISION1_SYNTH)/cde_engine.v
-$(REVISION1_SYNTH)/cde_engine.v: $(REVISION1_SRC)/design.json $(LIBS_MK) sdc/cde_engine_func.sdc tools/synth.tcl
+$(REVISION1_SYNTH)/cde_engine.v: $(REVISION1_SRC)/design.json $(LIBS_MK) sdc/frozen/cde_engine_func.sdc tools/synth.tcl
 	rm -rf $(REVISION1_SYNTH) && mkdir -p $(REVISION1_SYNTH)
 	LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" DONT_USE_CELLS="$(DONT_USE)" \
-	  RTL_FILES="$(REVISION1_RTL)" SYNTH_SDC=sdc/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+	  RTL_FILES="$(REVISION1_RTL)" SYNTH_SDC=sdc/frozen/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
 	  $(SYNTH_RUN) $(REVISION1_SYNTH) $(ROTATORS) > $(REVISION1_SYNTH)/synth.log 2>&1 \
 	  || (tail -30 $(REVISION1_SYNTH)/synth.log; exit 1)
 include revision1_layout.mk

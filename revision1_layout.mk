@@ -23,7 +23,7 @@ REVISION1_ALONE := $(BUILD)/revision1/alone
 revision1-alone: eco/overrun/alone.sv $(LIBS_MK)
 	rm -rf $(REVISION1_ALONE) && mkdir -p $(REVISION1_ALONE)
 	LIBS_SS="$(LIBS_SS)" LIBS_MACRO="$(LIBS_MACRO)" DONT_USE_CELLS="$(DONT_USE)" \
-	  RTL_FILES="eco/overrun/alone.sv" SYNTH_SDC=sdc/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) \
+	  RTL_FILES="eco/overrun/alone.sv" SYNTH_SDC=sdc/frozen/cde_engine_func.sdc SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_ALONE_RUN) $(REVISION1_ALONE) cde_overrun_alone > $(REVISION1_ALONE)/synth.log 2>&1 \
 	  || (tail -20 $(REVISION1_ALONE)/synth.log; exit 1)
 	grep -E "_ASAP7_|cells$$" $(REVISION1_ALONE)/cell_usage.txt

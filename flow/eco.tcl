@@ -35,8 +35,29 @@ if {$::env(SETUP_SLACK_MARGIN) ne ""} {
   set hold_args [list -setup_margin $::env(SETUP_SLACK_MARGIN)]
 }
 set port_paths_lvt [expr {$::env(INPUT_PORT_FLOP_CELL) ne ""}]
-if {$port_paths_lvt} {
+set port_hold [expr {[info exists ::env(PORT_HOLD_UNCERTAINTY)] && $::env(PORT_HOLD_UNCERTAINTY) ne ""}]
+if {$port_paths_lvt || $port_hold} {
   source [file join [file dirname [info script]] port_paths.tcl]
+}
+
+# Port flops' hold
+# With PORT_HOLD_UNCERTAINTY, the port flops behind the input ports take
+# that hold uncertainty in place of their clock's, so that the rounds pad
+# their paths further than the rest. With PORT_LVT_FIRST, each round swaps
+# the port paths' buffers to low Vt before it pads them, so that the swap
+# does not take back the delay that the round has just added.
+set port_lvt_first [expr {[info exists ::env(PORT_LVT_FIRST)] && $::env(PORT_LVT_FIRST) eq "1"}]
+if {$port_hold} {
+  set port_clock_pins {}
+  foreach port [input_ports $block] {
+    lassign [input_port_path $block $port] buffers flop
+    if {$flop eq ""} {
+      error "no port flop behind $port"
+    }
+    lappend port_clock_pins [get_pins [$flop getName]/CLK]
+  }
+  set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_clock_pins
+  puts "Port flops: [llength $port_clock_pins] with $::env(PORT_HOLD_UNCERTAINTY) ps of hold uncertainty"
 }
 
 # Every net's pins and the places of their cells, to find the nets that a round touched
@@ -143,8 +164,11 @@ while {[worst_slack -min] < $hold_margin && $round < $::env(ECO_ROUNDS)} {
 
   remove_fillers
   global_route -start_incremental
+  if {$port_paths_lvt && $port_lvt_first} {
+    puts "ECO round $round: [input_port_buffers_lvt $block] buffers on the input port paths to low Vt"
+  }
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves {*}$hold_args
-  if {$port_paths_lvt} {
+  if {$port_paths_lvt && !$port_lvt_first} {
     puts "ECO round $round: [input_port_buffers_lvt $block] buffers on the input port paths to low Vt"
   }
   detailed_placement

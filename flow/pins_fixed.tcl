@@ -1,7 +1,7 @@
 # Pins from a table: every signal pin on the layer and at the place that
-# PIN_TABLE gives (flow/pins_1_1.txt, taken from the release 1.1 final layout
-# by flow/scripts/pin_locations.py), placed with the outline and FIRM, so
-# that the pin placer never runs and every later step leaves them in place.
+# PIN_TABLE gives (a final layout's pins, taken by
+# flow/scripts/pin_locations.py), placed with the outline and FIRM, so that
+# the pin placer never runs and every later step leaves them in place.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -28,7 +28,7 @@ periods = {"core_clk": 1.0, "cfg_clk": 2.0}
 for clock in design["clocks"]:
     clock["period_ns"] = periods[clock["port"]]
     clock["target_ns"] = periods[clock["port"]]
-design["flow"] = {"config": "flow/config_1g.mk", "sdc": ["sdc/cde_engine_1g_func.sdc"]}
+design["flow"] = {"config": "flow/config_1g.mk", "sdc": ["sdc/frozen/cde_engine_1g_func.sdc"]}
 
 json.dump(design, open(target, "w"), indent=2)
 open(target, "a").write("\n")

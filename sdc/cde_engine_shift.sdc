@@ -18,6 +18,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_2048x39]
 
 # Shift: every clock gate open, reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en] ;# clock gates open, flops shift

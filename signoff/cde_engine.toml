@@ -12,11 +12,11 @@ gds = "build/flow/results/asap7/cde_engine/rotators1/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["sdc/cde_engine_func.sdc"]
+sdc = ["sdc/frozen/cde_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/cde_engine_shift.sdc"]
+sdc = ["sdc/frozen/cde_engine_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"

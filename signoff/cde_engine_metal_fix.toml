@@ -66,11 +66,11 @@ max = 5
 # functional and scan shift modes, as release 1.3
 [[mode]]
 name = "func"
-sdc = ["sdc/cde_engine_func.sdc"]
+sdc = ["sdc/frozen/cde_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/cde_engine_shift.sdc"]
+sdc = ["sdc/frozen/cde_engine_shift.sdc"]
 
 # the SRAM banks
 [[macro]]

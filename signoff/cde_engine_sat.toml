@@ -33,11 +33,11 @@ max = 106
 
 [[mode]]
 name = "func"
-sdc = ["sdc/cde_engine_func.sdc"]
+sdc = ["sdc/frozen/cde_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/cde_engine_shift.sdc"]
+sdc = ["sdc/frozen/cde_engine_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -19,11 +19,11 @@ keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
-sdc = ["sdc/cde_engine_func.sdc"]
+sdc = ["sdc/frozen/cde_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/cde_engine_shift.sdc"]
+sdc = ["sdc/frozen/cde_engine_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_2048x39"

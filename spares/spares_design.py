@@ -27,7 +27,7 @@ for key in ("files", "inc", "data"):
     bench[key] = [relocate(path) for path in bench[key]]
 design["model"] = relocate(design["model"])
 bench["plusargs"] = [run.replace(old_prefix, new_prefix) for run in bench["plusargs"]]
-design["flow"] = {"config": "flow/config_spares.mk", "sdc": ["sdc/cde_engine_func.sdc"]}
+design["flow"] = {"config": "flow/config_spares.mk", "sdc": ["sdc/frozen/cde_engine_func.sdc"]}
 
 json.dump(design, open(target, "w"), indent=2)
 open(target, "a").write("\n")

@@ -242,9 +242,12 @@ foreach {pattern macro bus axis} {
 }
 
 # Layers: signals within M1 to M7, supply straps on M1, M2, M5, M8 and M9
-set config [open $::env(FLOW_CONFIG) r]
-set settings [read $config]
-close $config
+set settings ""
+foreach file $::env(FLOW_CONFIG) {
+  set config [open $file r]
+  append settings [read $config]
+  close $config
+}
 if {![regexp -line {^export MAX_ROUTING_LAYER = M7$} $settings] || ![regexp -line {^export MIN_ROUTING_LAYER = M2$} $settings]} {
   fail "routing layers in the flow settings are not M2 to M7"
 } else {
