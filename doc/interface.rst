@@ -154,10 +154,10 @@ to change the configuration. A start off the frame phase while blocks are in
 flight, with ENABLE set and the engine not waiting to be idle after a cfg reset,
 is different: the distributor has lost the frame phase, and every block is lost
 until six frames after the last accepted block, when a start sets a new phase
-(five or six blocks in a back-to-back stream). From release 1.4 such a start,
-which includes one inside an accepted block other than on its frame boundary,
-also sets the sticky OVERRUN bit (STATUS[11]). Each of them counts once in
-REFUSED_COUNT and sets REFUSED.
+(five or six blocks in a back-to-back stream). In releases 1.4 and 1.5 such a
+start, which includes one inside an accepted block other than on its frame
+boundary, also sets the sticky OVERRUN bit (STATUS[11]). Each of them counts
+once in REFUSED_COUNT and sets REFUSED.
 
 Inside an accepted block a sample with in_valid low is taken as zero and sets the
 sticky GAP bit. in_valid outside an accepted block is ignored. in_valid and
@@ -207,7 +207,8 @@ Registers
 All registers are 32 bits wide on the AXI4-Lite slave. Bits not listed read as 0
 and are ignored on write. Release 1.1 adds SAT_UNITS and raises the version in
 ID. Release 1.4 adds STATUS[11] OVERRUN and sets the metal revision in ID to 1.
-Everything else is the same in releases 1.0 to 1.4.
+Releases 1.5 and 1.6 change ID only. Everything else is the same in releases
+1.0 to 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +221,8 @@ Everything else is the same in releases 1.0 to 1.4.
    * - 0x0000
      - ID
      - RO
-     - 0x0CDE0100 (1.0), 0x0CDE0110 (1.1 to 1.3), 0x0CDE0111 (1.4)
+     - 0x0CDE0100 (1.0), 0x0CDE0110 (1.1 to 1.3), 0x0CDE0111 (1.4),
+       0x0CDE0120 (1.5), 0x0CDE0130 (1.6)
      - [31:4] engine identifier and version, [3:0] metal revision
    * - 0x0004
      - CTRL
@@ -232,7 +234,7 @@ Everything else is the same in releases 1.0 to 1.4.
      - RO, W1C
      - 0x1 after both resets
      - [0] IDLE (RO), [1] CORE_RESET (RO), [8] SAT, [9] GAP, [10] REFUSED,
-       [11] OVERRUN (1.4 and later)
+       [11] OVERRUN (1.4 and 1.5)
    * - 0x000C
      - OVERLAP
      - RW while idle
@@ -270,17 +272,17 @@ Everything else is the same in releases 1.0 to 1.4.
      - undefined
      - H(k) at 0x4000 + 4k, {Q[15:0], I[15:0]}
 
-SAT, GAP, REFUSED and, from release 1.4, OVERRUN are sticky. A write of 1 to a
+SAT, GAP, REFUSED and, in releases 1.4 and 1.5, OVERRUN are sticky. A write of 1 to a
 sticky bit clears it. An event in the same core cycle as the clear sets the bit
 again. The sticky bits and the counters are cleared by the core reset only.
 
-OVERRUN (release 1.4 and later) is set by the off-phase starts that the Block
+OVERRUN (releases 1.4 and 1.5) is set by the off-phase starts that the Block
 protocol section names, in the same core cycle as REFUSED. A STATUS write with
 wstrb[1] set clears every bit of 8 to 11 that it writes as 1, all in one core
 cycle, so OVERRUN keeps the rules above cycle for cycle. A write of 1 to bit 10
 alone can leave OVERRUN set without REFUSED, and a write of 1 to bit 11 alone
-leaves REFUSED as it is. In releases 1.0 to 1.3 bit 11 reads 0 and a write to
-it is ignored.
+leaves REFUSED as it is. In releases 1.0 to 1.3 and 1.6 bit 11 reads 0 and a
+write to it is ignored.
 
 SAT_UNITS (release 1.1 and later) tells which unit clamped. Each bit is set by
 its unit's saturation flag, and the OR of the same eight flags sets STATUS.SAT,
@@ -301,11 +303,15 @@ one, so firmware can tell such a fix from its base by ID alone.
 ID[31:4] names the function of the base and is fixed in its base layers, so a
 metal fix can't change it, even when the fix adds function. Firmware takes the
 function from ID[31:4] and the metal revision from ID[3:0], and a later revision
-keeps the changes of the earlier ones. OVERRUN is present when ID[31:4] is
-0x0CDE011 and ID[3:0] is 1 or more. Firmware that compares all 32 bits of ID
-with 0x0CDE0110 takes release 1.4 for an unknown engine and must use this rule.
-In releases 1.0 to 1.2 the four bits are constant 0 in the same way as the rest
-of ID.
+keeps the changes of the earlier ones. Release 1.5 is a new base, 0x0CDE012,
+with the function of release 1.4 and the slave's change that the Resets
+section gives, and its field reads 0 again. Release 1.6, the 1 GHz grade with
+the same change to the slave, reads 0x0CDE0130 and has the function of release
+1.1. OVERRUN is present when ID[31:4] is 0x0CDE011 and ID[3:0] is 1 or more, or
+when ID[31:4] is 0x0CDE012. Firmware that compares all 32 bits of ID with
+0x0CDE0110 takes release 1.4 for an unknown engine and must use this rule. In
+releases 1.0 to 1.2 and 1.6 the four bits are constant 0 in the same way as the
+rest of ID.
 
 .. list-table:: Metal revisions of the base 0x0CDE011
    :header-rows: 1
@@ -404,14 +410,28 @@ after the reset, every block-start is refused even if ENABLE is set again: the
 copies load from the registers only while idle, and a block accepted before
 that would run with settings that the registers no longer show. If S is the
 cycle of the last accepted in_start, block-starts are accepted again from
-S + 24,578, or, if the engine was idle, as soon as ENABLE is set again. The AXI
-slave accepts no transfer while cfg_rst_n or its synchronized copy is low, and
-drops any response it had not yet given. The handshake with the core domain is
-cleared at both ends, and the core end acts on no request while the cfg reset
-is applied, so a request cleared at one end first is never taken for a new one.
-The first AXI access in the first cfg_clk cycle after the reset ends is served
-normally. The sticky bits, SAT_UNITS and the counters live in the core domain,
-so a cfg reset alone leaves them as they are, OVERRUN included. A start refused
+S + 24,578, or, if the engine was idle, as soon as ENABLE is set again.
+
+The AXI slave accepts no transfer while cfg_rst_n or its synchronized copy is
+low, and drops any response it had not yet given. In releases 1.5 and 1.6 a
+write or a RESPONSE read acts at the second rising cfg_clk edge after its
+handshake, where its access rules are also judged. If cfg_rst_n fell
+before the handshake, the ready had already fallen at the pins, and the domain
+is in reset at that edge, so the transfer never acts. A master that keeps its
+valids through the reset completes the transfer once after it. A transfer that
+completed at the pins acts if cfg_rst_n is still high at the first rising
+cfg_clk edge after its handshake, and doesn't act if the pin falls before that
+edge. Releases 1.0 to 1.4 act at the edge after the one that raises the
+readies, whether or not the pins completed the handshake there, so a write or
+RESPONSE read that cfg_rst_n withdrew in the core_clk cycle before that edge
+still acts in them.
+
+The handshake with the core domain is cleared at both ends, and the core end
+acts on no request while the cfg reset is applied, so a request cleared at one
+end first is never taken for a new one. The first AXI access in the first
+cfg_clk cycle after the reset ends is served normally. The sticky bits,
+SAT_UNITS and the counters live in the core domain, so a cfg reset alone
+leaves them as they are, OVERRUN included. A start refused
 while the engine waits to be idle after the reset sets REFUSED but not OVERRUN,
 whether or not ENABLE has been set again, and an off-phase start once the engine
 has been idle and has accepted a block again sets both.
@@ -420,7 +440,9 @@ The 1 GHz grade
 ---------------
 
 Release 1.2, the 1 GHz grade, has the ports, registers, access rules, block
-protocol and resets of release 1.1 as given above. Only the following differ.
+protocol and resets of release 1.1 as given above, and release 1.6 those of
+release 1.1 with the slave's change of release 1.5 and ID 0x0CDE0130. Only the
+following differ.
 
 .. list-table:: Figures of the 1 GHz grade
    :header-rows: 1

@@ -797,3 +797,80 @@ SAT_UNITS, so it needs no change. The release 1.3 bench runs on the patched
 RTL with ID 0x0CDE0111 expected and OVERRUN in its register model, and its test
 overrun holds the cases of this section. Its runs are listed in
 ``eco/overrun/runs.txt``.
+
+Releases 1.5 and 1.6: the AXI slave and a cfg reset
+---------------------------------------------------
+
+The AXI slave of releases 1.0 to 1.4 acts on a write or a RESPONSE read at the
+cfg_clk edge after the one that raises its readies, as its own state sees
+that edge. cfg_rst_n takes the readies away at the pins at once, through the
+early copy of the reset, but the slave takes only the retimed reset, from the
+third cfg_clk edge after the pin falls. A write that cfg_rst_n withdrew in
+the core_clk cycle before that edge therefore still acted, although no
+transfer took place at the pins: a RESPONSE word was written, a STATUS bit
+cleared, or ENABLE loaded for one cfg_clk cycle, in which a block-start was
+accepted with copies that the settings_stale rule means to refuse.
+
+Release 1.5 (sign-off name cde_engine_1_5) is the 850 MHz engine of release
+1.4 and release 1.6 (cde_engine_1_6) the 1 GHz grade of release 1.2, each
+with one change to u_regs. After the handshake edge H the slave goes to
+STATE_CONFIRM, waits one cfg_clk cycle in it, and acts at edge H + 2: it
+judges the access rules there, then issues the core request or opens the
+configuration registers' clock gate. The reset path rules stand as they are.
+The early copy still drives only the AND gates of the AXI outputs, and the
+slave learns of the reset from the retimed copy alone, which holds it at
+H + 2 whenever the pin fell before H.
+
+.. list-table:: A cfg reset around a write's handshake at edge H
+   :header-rows: 1
+
+   * - cfg_rst_n falls
+     - At the pins
+     - Releases 1.0 to 1.4
+     - Releases 1.5 and 1.6
+   * - before H
+     - no transfer
+     - the write acts at H
+     - the slave is in reset at H + 2, and nothing acts
+   * - between H and H + 1
+     - transfer done
+     - the write acts at H
+     - the configuration load at H + 3 and the core end are held by the
+       reset, and nothing acts
+   * - after H + 1
+     - transfer done
+     - the write acts at H
+     - the write acts at H + 2
+
+The cost is two cfg_clk cycles on every write and RESPONSE read from the
+handshake to the response, which a register interface that firmware uses
+while the engine is idle doesn't notice. Reads of the other registers take
+their value at the handshake as before. A master that keeps its valids
+through the reset has its transfer taken once after it. The bench test
+withdrawn holds these cases (``eco/withdrawn/``), and its runs with the RTL
+before the change and with a slave that acts one edge after the handshake
+fail (``make SPARES=1 FIX=1 withdrawn-bench-bad``).
+
+Both releases are new layouts, not metal fixes: the change adds a state
+register and the next-state logic of the slave, more than the spare islands
+near u_regs can take. Each is laid out by the flow of the release it replaces
+(``flow/config_spares.mk`` for 1.5, with its spare islands, and
+``flow/config_1_6.mk``, the grade's settings, for 1.6), with every signal pin
+placed from a table taken from the predecessor's final layout
+(``flow/pins_1_1.txt``, ``flow/pins_1_2.txt``), in the predecessor's outline,
+so each is a drop-in for it. ``make SPARES=1 FIX=1`` and ``make GRADE=1g
+FIX=1`` build them from the patches in ``eco/withdrawn/``. ID reads
+0x0CDE0120 in release 1.5, a new base whose metal revision field reads 0
+again, and 0x0CDE0130 in release 1.6.
+
+Two changes of the constraints come with them. The SRAM's typical view has
+its setup and hold checks derated by 10%, where releases 1.0 to 1.4 derated
+the setup check alone, so the SRAMs' 50 ps hold is checked as 55 ps. Those
+releases keep their constraints as handed off in ``sdc/frozen/``, so that
+``make`` rebuilds their databases byte for byte. In release 1.6 the hold ECO
+gives the 22 input port flops 10 ps of hold uncertainty, 2 ps more than the
+clocks', and swaps the buffers of their paths to LVT before each round rather
+than after it, so that the west inputs keep the 10 ps of hold at FF that
+``doc/integration.rst`` promises at the block's ends. Release 1.2's rounds
+swapped after padding, which took back part of each round's delay and left
+those paths at +7.9 ps.
