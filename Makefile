@@ -46,6 +46,9 @@ SIGNOFF_OUT := $(BUILD)/signoff_1_5
 XCHECK_ARGS := +sat_units +id=0CDE0120
 FUNC_SDC := sdc/cde_engine_func.sdc
 SHIFT_SDC := sdc/cde_engine_shift.sdc
+# The STATUS sticky flops go beside the register islands after global
+# placement (flow/sticky_flops.tcl)
+STICKY_FLOPS_AT_ISLANDS := 1
 else
 SIGNOFF_CONFIG ?= signoff/cde_engine_spares.toml
 LAYOUT_SRC := $(SPARES_SRC)
@@ -140,7 +143,7 @@ REPORT = RESULTS=$(RESULTS) SDC=$(FUNC_SDC) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(DONT_USE)" \
-  SYNTH_NETLIST=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
+  SYNTH_NETLIST=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) STICKY_FLOPS_AT_ISLANDS=$(STICKY_FLOPS_AT_ISLANDS)
 
 .PHONY: libs synth floorplan place cts route eco final picture-route signoff check check-bad equiv early congestion picture ci clean
 
@@ -181,7 +184,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOW_CONFIG) flow/config.mk flow/floorp
 # Placement: first global placement, scan stitch, pins, timing-driven placement
 place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl \
-    flow/test_port_buffers.tcl flow/place_outputs.tcl $(PLACE_DEPS)
+    flow/test_port_buffers.tcl flow/sticky_flops.tcl flow/place_outputs.tcl $(PLACE_DEPS)
 	$(ORFS) do-place
 	mkdir -p $(CHECK_DIR)
 	$(REPORT) STAGE=3_place $(LAYOUT_BATCH) flow/scripts/report_place.tcl > $(CHECK_DIR)/report_place.log 2>&1 \

@@ -10,3 +10,8 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -location [list $x $y] \
     -buffer_name ${port}_port -net_name ${port}_buffered
 }
+
+# With STICKY_FLOPS_AT_ISLANDS, the STATUS sticky flops join the register islands
+if {[info exists ::env(STICKY_FLOPS_AT_ISLANDS)] && $::env(STICKY_FLOPS_AT_ISLANDS) eq "1"} {
+  source [file join [file dirname [info script]] sticky_flops.tcl]
+}
