@@ -328,7 +328,7 @@ release-1-5:
 	$(MAKE) SPARES=1 FIX=1 handoff handoff-bad || status=1; \
 	$(call signoff_level,signoff/cde_engine_1_5.toml,$(BUILD)/signoff_1_5,$(SIGNOFF_FLAGS)) \
 	$(MAKE) SPARES=1 FIX=1 check checks margins spare-check spare-check-bad withdrawn-bench withdrawn-bench-bad \
-	  || status=1; \
+	  release-1-5-mutant-proofs release-1-5-random-start || status=1; \
 	exit $$status
 
 release-1-3-1-4:
@@ -464,3 +464,4 @@ include spares_checks.mk
 include metal_fix.mk
 include tests/grade/bench.mk
 include tests/mutants/grade.mk
+include tests/mutants/release_1_5.mk
