@@ -13,8 +13,8 @@ set pessimistic_limit 5.0
 # Pessimism explained port by port: base names, check, limit in ps, reason
 set explained_seen {}
 set explained {
-  {s_axi_araddr s_axi_wdata s_axi_awaddr s_axi_wstrb} hold 25.0
-  "these inputs pass the A2 input of an AO32 gate, to which the model writer's timer gives about 15 ps less delay than OpenSTA, so the model asks for more hold than the block needs"
+  {s_axi_araddr s_axi_wdata s_axi_awaddr s_axi_wstrb s_axi_awvalid s_axi_wvalid} hold 25.0
+  "these inputs pass the A2 input of an AO32 gate (the AXI valids since release 1.6, on their way to serving_write), to which the model writer's timer gives 8 to 17 ps less delay than OpenSTA, so the model asks for more hold than the block needs"
   {s_axi_arvalid s_axi_awvalid s_axi_wvalid s_axi_bready} setup 10.0
   "these inputs reach the AXI state register through the A1 input of an OA331 gate, to which the model writer's timer gives about 5.6 ps more delay than OpenSTA, so the model asks for more setup than the block needs"
 }
