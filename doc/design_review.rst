@@ -369,6 +369,9 @@ fix, which is built from the spares alone.
        five gates of register island r1 and four cells of column island
        c2_1, and nothing else but the revision field's high tie
        (``doc/spares.rst``); its sign-off passes (``doc/release_1_4.rst``).
+       Release 1.5 keeps the islands and places the sticky flops beside the
+       register islands (``flow/sticky_flops.tcl``): ``make SPARES=1 FIX=1
+       spare-check`` gives 0.7 to 18.6 um.
    * - M-2
      - With no delay cells, a fix on a path from cfg_clk into core_clk fails
        hold, because cfg_clk reaches its registers about 140 ps before

@@ -134,7 +134,9 @@ the port flops stand within 5% of the period of that mean. Each input is timed
 with a BUFx4 driver and each output with a 10 fF load. The Liberty model gives
 the block's own share of each path for the chip's timing, and the chip's
 flat timing of a block has read hold a few ps worse than the block alone, so
-the block keeps 10 ps of hold margin at its ends.
+the block keeps 10 ps of hold margin at its ends. Release 1.2, the 1 GHz grade,
+keeps only +7.9 ps at its west inputs, and release 1.6, which takes its slot,
+keeps the 10 ps (see the grade's section).
 
 Resets
 ------
@@ -332,6 +334,16 @@ timer gives 14 to 15 ps less delay than OpenSTA, and the second reach the AXI
 state register through the A1 input of an OA331 gate, which it gives 5.6 ps
 more. Both cost the chip margin only.
 
+Release 1.6 takes the grade's slot with the same figures but these. Its west
+inputs have +10.2 ps of setup at SS and +12.3 ps of hold at FF, so every end
+keeps the 10 ps of hold above: its hold ECO pads those paths 2 ps past the
+others (``runs/grade_port_hold.rst``). The crossing paths hold while cfg_clk
+reaches its pin up to 67.7 ps later or 64.7 ps earlier than core_clk, and the
+power at the workload is 98.4 mW at TT with 1.39% and 1.32% of static drop
+(``doc/release_1_6.rst``). Its Liberty model asks for 8.0 and 8.1 ps more
+hold than the block needs at s_axi_awvalid and s_axi_wvalid too, through the
+same AO32 input.
+
 The power at the workload is 106.4 mW at TT, and the SRAMs take 67.0 mW of
 it: their Liberty model's own 20.04 mW at 1 GHz (18.70 mW internal, 1.29 mW
 leakage, 0.05 mW on the read data nets) plus the 4.7 mW per macro that
@@ -392,6 +404,34 @@ and ID[3:0] is 1 or more. Firmware that compares all 32 bits with
 0x0CDE0110 takes a 1.4 engine for an unknown one and must be changed to this
 rule. Apart from ID, firmware of 1.3 sees no change until a start overruns,
 since bit 11 reads 0 in 1.3 and a write to it is ignored there.
+
+Releases 1.5 and 1.6, drop-ins for 1.4 and 1.2
+-----------------------------------------------
+
+Release 1.5 (``doc/release_1_5.rst``) is the 850 MHz engine of release 1.4
+and release 1.6 (``doc/release_1_6.rst``) the 1 GHz grade of release 1.2,
+each with the AXI slave's change of ``doc/interface.rst`` (Resets): a write
+or RESPONSE read acts two cfg_clk edges after its handshake, so a transfer
+that cfg_rst_n withdraws before its handshake never acts. Both are new
+layouts. Each keeps its predecessor's outline, ports, constraints by mode
+and every signal pin on the same layer with the same shape at the same
+place, which sign-off's frozen check holds against the final DEF of 1.1 or
+1.2 and the hand-off checks against the abstract of 1.1 or 1.2. The 1.5 LEF
+equals the 1.4 LEF byte for byte. A chip that placed the 1.4 or 1.2 block
+swaps the views of ``build/handoff_1_5/`` or ``build/handoff_1_6/`` in and
+keeps its routes, but every mask is new.
+
+Firmware sees ID 0x0CDE0120 in 1.5 and 0x0CDE0130 in 1.6, and takes the
+function from ID[31:4] as the interface gives it. Writes and RESPONSE reads
+take two cfg_clk cycles more from handshake to response, and nothing else
+changes at the registers.
+
+The hand-off constraints of both derate the SRAM's hold check by 10%, as
+those of the earlier releases should have done. On the final databases of
+releases 1.4 and 1.2 the worst hold into an SRAM at FF is +16.1 and +15.8 ps
+with the corrected constraints, on the flow's extraction
+(``runs/sram_hold_derate.rst``), so a chip that keeps those releases and
+reads their SRAM hold checks with the derate finds no miss inside them.
 
 Known limits
 ------------

@@ -15,6 +15,38 @@ cde_engine,setup_slack_ns,0.040628
 cde_engine,synth_cells,63815
 cde_engine,timed_endpoints,67559
 cde_engine,wire_length_um,355022
+cde_engine_1_5,bench_block_cycles,4096
+cde_engine_1_5,bench_latency_cycles,16489
+cde_engine_1_5,cell_area_um2,12024.4
+cde_engine_1_5,core_area_um2,54992.6
+cde_engine_1_5,die_area_um2,56023.3
+cde_engine_1_5,excepted_endpoints,14
+cde_engine_1_5,exceptions,10
+cde_engine_1_5,hold_slack_ns,0.012259
+cde_engine_1_5,latency_spread_cycles,0
+cde_engine_1_5,max_delays_ns,3.528
+cde_engine_1_5,period_ns,1.176
+cde_engine_1_5,power_mw,80.5333
+cde_engine_1_5,setup_slack_ns,0.039927
+cde_engine_1_5,synth_cells,63962
+cde_engine_1_5,timed_endpoints,67695
+cde_engine_1_5,wire_length_um,345134
+cde_engine_1_6,bench_block_cycles,4096
+cde_engine_1_6,bench_latency_cycles,16504
+cde_engine_1_6,cell_area_um2,13697.8
+cde_engine_1_6,core_area_um2,58129.9
+cde_engine_1_6,die_area_um2,59189.7
+cde_engine_1_6,excepted_endpoints,14
+cde_engine_1_6,exceptions,10
+cde_engine_1_6,hold_slack_ns,0.012304
+cde_engine_1_6,latency_spread_cycles,0
+cde_engine_1_6,max_delays_ns,3
+cde_engine_1_6,period_ns,1
+cde_engine_1_6,power_mw,98.4164
+cde_engine_1_6,setup_slack_ns,0.01024
+cde_engine_1_6,synth_cells,74077
+cde_engine_1_6,timed_endpoints,77277
+cde_engine_1_6,wire_length_um,374624
 cde_engine_1g,bench_block_cycles,4096
 cde_engine_1g,bench_latency_cycles,16504
 cde_engine_1g,cell_area_um2,13582.9
