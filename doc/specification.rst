@@ -801,15 +801,12 @@ overrun holds the cases of this section. Its runs are listed in
 Releases 1.5 and 1.6: the AXI slave and a cfg reset
 ---------------------------------------------------
 
-The AXI slave of releases 1.0 to 1.4 acts on a write or a RESPONSE read at the
-cfg_clk edge after the one that raises its readies, as its own state sees
-that edge. cfg_rst_n takes the readies away at the pins at once, through the
-early copy of the reset, but the slave takes only the retimed reset, from the
-third cfg_clk edge after the pin falls. A write that cfg_rst_n withdrew in
-the core_clk cycle before that edge therefore still acted, although no
-transfer took place at the pins: a RESPONSE word was written, a STATUS bit
-cleared, or ENABLE loaded for one cfg_clk cycle, in which a block-start was
-accepted with copies that the settings_stale rule means to refuse.
+cfg_rst_n takes the AXI readies away at the pins at once, through the early
+copy of the reset, but the slave takes only the retimed reset, from the third
+cfg_clk edge after the pin falls. Releases 1.0 to 1.4 act on a write or a
+RESPONSE read at the edge after the one that raises the readies, so a write
+that the reset withdrew before its handshake acts in them
+(``doc/interface.rst``, Resets).
 
 Release 1.5 (sign-off name cde_engine_1_5) is the 850 MHz engine of release
 1.4 and release 1.6 (cde_engine_1_6) the 1 GHz grade of release 1.2, each
@@ -871,6 +868,4 @@ releases keep their constraints as handed off in ``sdc/frozen/``, so that
 gives the 22 input port flops 10 ps of hold uncertainty, 2 ps more than the
 clocks', and swaps the buffers of their paths to LVT before each round rather
 than after it, so that the west inputs keep the 10 ps of hold at FF that
-``doc/integration.rst`` promises at the block's ends. Release 1.2's rounds
-swapped after padding, which took back part of each round's delay and left
-those paths at +7.9 ps.
+``doc/integration.rst`` promises at the block's ends.
