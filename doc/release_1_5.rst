@@ -1,10 +1,10 @@
 Release 1.5
 ===========
 
-Release 1.5, sign-off name cde_engine_1_5, is the 850 MHz engine of release
-1.4 with one change to the AXI slave: a write or RESPONSE read acts two
-cfg_clk edges after its handshake, so a transfer that cfg_rst_n withdraws
-before its handshake never acts (``doc/interface.rst``, Resets;
+Release 1.5, commit 8dab1d2, sign-off name cde_engine_1_5, is the 850 MHz
+engine of release 1.4 with one change to the AXI slave: a write or RESPONSE
+read acts two cfg_clk edges after its handshake, so a transfer that cfg_rst_n
+withdraws before its handshake never acts (``doc/interface.rst``, Resets;
 ``doc/specification.rst``, Releases 1.5 and 1.6). The change adds a state
 register and next-state logic to u_regs, more than the spare islands near it
 could carry, so release 1.5 is a new base layout, laid out by the flow of
@@ -57,7 +57,10 @@ Targets
 
 The figures come from ``signoff run signoff/cde_engine_1_5.toml --record``
 and from ``make SPARES=1 FIX=1 checks`` on sign-off's parasitics, on the 1.5
-layout that commit ba325f5 builds. Release 1.4's come from its notes.
+layout that commit ba325f5 builds. The release run of commit 8dab1d2 rebuilt
+that layout byte for byte and signed it off under the release bars with the
+same figures and 30 checks passed (``runs/release_1_5.rst``). Release 1.4's
+come from its notes.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +71,9 @@ layout that commit ba325f5 builds. Release 1.4's come from its notes.
      - Release 1.4
    * - sign-off
      - ``SIGNOFF PASS``
-     - 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-     - 29 passed
+     - 29 passed in the --record run, 30 with the record check in the release
+       run; not applicable: antenna, rebuilt, levels, faults
+     - 30 passed in its release run
    * - setup, func mode
      - 850 MHz at SS, 0.63 V, 100 C
      - +39.9 ps at SS, +210.3 at TT, +250.4 at FF

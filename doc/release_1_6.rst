@@ -1,16 +1,16 @@
 Release 1.6
 ===========
 
-Release 1.6, sign-off name cde_engine_1_6, is the 1 GHz grade of release 1.2
-with one change to the AXI slave: a write or RESPONSE read acts two cfg_clk
-edges after its handshake, so a transfer that cfg_rst_n withdraws before its
-handshake never acts (``doc/interface.rst``, Resets; ``doc/specification.rst``,
-Releases 1.5 and 1.6). It is a new layout in the slot of release 1.2: the
-outline, ports, constraints by mode and every signal pin on the same layer at
-the same place, and an abstract equal to 1.2's byte for byte. ID reads
-0x0CDE0130. Its hand-off constraints derate the SRAM's hold check by 10%, and
-its west input ports keep the 10 ps of hold at FF that the integration notes
-promise, where release 1.2 kept +7.9 ps.
+Release 1.6, commit 8dab1d2, sign-off name cde_engine_1_6, is the 1 GHz grade
+of release 1.2 with one change to the AXI slave: a write or RESPONSE read acts
+two cfg_clk edges after its handshake, so a transfer that cfg_rst_n withdraws
+before its handshake never acts (``doc/interface.rst``, Resets;
+``doc/specification.rst``, Releases 1.5 and 1.6). It is a new layout in the
+slot of release 1.2: the outline, ports, constraints by mode and every signal
+pin on the same layer at the same place, and an abstract equal to 1.2's byte
+for byte. ID reads 0x0CDE0130. Its hand-off constraints derate the SRAM's hold
+check by 10%, and its west input ports keep the 10 ps of hold at FF that the
+integration notes promise, where release 1.2 kept +7.9 ps.
 
 What changed from release 1.2
 -----------------------------
@@ -57,8 +57,10 @@ Targets
 The figures come from ``signoff run signoff/cde_engine_1_6.toml --record``
 and from ``make GRADE=1g FIX=1 checks`` on sign-off's parasitics, on the 1.6
 layout of the working tree that commit 392e41d holds, which the later commits
-rebuild byte for byte (final DEF and netlist). Release 1.2's come from its
-notes.
+rebuild byte for byte (final DEF and netlist). The release run of commit
+8dab1d2 rebuilt that layout and signed it off under the release bars with the
+same figures and 30 checks passed (``runs/release_1_5.rst``). Release 1.2's
+come from its notes.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,8 @@ notes.
      - Release 1.2
    * - sign-off
      - ``SIGNOFF PASS``
-     - 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     - 29 passed in the --record run, 30 with the record check in the release
+       run; not applicable: antenna, rebuilt, levels, faults
      - 30 passed
    * - setup, func mode
      - 1,000 MHz at SS, 0.63 V, 100 C

@@ -57,3 +57,5 @@ revision1_release_signoff,3388de2,1,sign-off,39.0,0.0,12.8,0,0,12112,,release_1_
 release_1_5_first,392e41d,1,sign-off (partial and whole),41.3,0.0,12.1,0,0,12063,,release_1_5.rst
 release_1_5_record,ba325f5,1,sign-off,39.9,0.0,12.3,0,0,12024,72326,release_1_5.rst
 release_1_6_record,392e41d,1,sign-off,10.2,0.0,12.3,0,0,13698,81996,release_1_6.rst
+release_1_5_release_signoff,8dab1d2,1,sign-off,39.9,0.0,12.3,0,0,12024,72326,release_1_5.rst
+release_1_6_release_signoff,8dab1d2,1,sign-off,10.2,0.0,12.3,0,0,13698,81996,release_1_5.rst
